@@ -1,0 +1,77 @@
+// Feed FIFO of returned halves
+
+module feed_fifo
+  import plane_decoder_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         feed_valid,
+  input  logic [127:0] feed_data,
+  input  logic         feed_last,
+  output logic         feed_credit,
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  output logic         head_last,
+  input  logic         pop
+);
+
+  // Capture the feed port
+  logic         valid_q;
+  logic [127:0] data_q;
+  logic         last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= feed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_q <= feed_data;
+    last_q <= feed_last;
+  end
+
+  // Store the halves
+  logic [127:0] entry_data [FEED_ENTRIES];
+  logic         entry_last [FEED_ENTRIES];
+  logic [2:0]   write_pointer;
+  logic [2:0]   read_pointer;
+  logic [3:0]   count;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FEED_ENTRIES; e++) begin
+      if (valid_q && write_pointer == 3'(e)) begin
+        entry_data[e] <= data_q;
+        entry_last[e] <= last_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      count <= 4'd0;
+      feed_credit <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + {2'd0, valid_q};
+      read_pointer <= read_pointer + {2'd0, pop};
+      count <= count + {3'd0, valid_q} - {3'd0, pop};
+      feed_credit <= pop;
+    end
+  end
+
+  assign head_valid = count != 4'd0;
+  assign head_data = entry_data[read_pointer];
+  assign head_last = entry_last[read_pointer];
+
+  // Check that the top never overfills the FIFO
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(valid_q && count == 4'(FEED_ENTRIES) && !pop));
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// Behavioural model of the 256x128 single-port memory
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] words [256];
+
+  // Write replaces the word; a read returns it on the next cycle
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      words[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= words[addr_in];
+    end
+  end
+
+endmodule
