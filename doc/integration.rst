@@ -1,0 +1,233 @@
+Sagebrush-LM integration notes
+==============================
+
+The ``compositor`` is delivered as a hard block for the display controller,
+one instance for each half of the panel. It contains four hardened
+``plane_decoder`` partitions, so you integrate one block with one set of views.
+It reads compressed layers over an AXI4 read port, sends one 24-bit pixel a
+cycle to the stream compressor and is programmed over APB. The ports and
+registers are specified in the interface document.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional
+     - Scan shift
+     - Edge
+   * - ``clk``
+     - 1.1 GHz
+     - 100 MHz
+     - north, centre
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - west
+
+The AXI port and the pixel stream are on ``clk``, so the interconnect port and
+the stream compressor must run on the same clock. The APB port and
+``apb_irq`` are on ``pclk``. No clock is divided or generated inside the block.
+
+The block's tree keeps skew within 100 ps and insertion delay within 600 ps
+from the ``clk`` pin. The port budgets (400 ps on AXI, 360 ps on the pixel
+stream, 4.5 ns on APB) count from the mean clock arrival at the block's port
+registers. You balance the other side of each interface against that arrival,
+which the Liberty views give as the clock pin's latency. Each interface's port
+registers lie within about 30 ps of their mean arrival.
+
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low and
+may be asserted asynchronously and released at any time. The block releases
+them through synchronizers of its own. Pulses of one ``clk`` cycle and of
+3 ns are handled. Each reset may be used alone.
+
+* The AXI interconnect port must be reset with the same ``rst_n``, because a
+  core reset abandons the reads in flight.
+* ``presetn`` is normally the APB bus reset. An APB reset alone leaves the
+  frame in progress and the core registers untouched.
+* After releasing either reset, software reads ``STATUS`` until it completes
+  without ``apb_pslverr`` before it programs the core registers.
+
+In ``test_mode`` the internal resets follow the reset pins directly, so the
+tester controls them.
+
+
+AXI read port
+-------------
+
+The port is a read-only AXI4 master with 40-bit addresses and 256-bit data.
+It has no write channel, so the interconnect ties off its write side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - At integration
+   * - ``ARSIZE``
+     - tie to 3'b101 (32 bytes)
+   * - ``ARBURST``
+     - tie to 2'b01 (INCR)
+   * - ``ARLOCK``
+     - tie to 0 (normal access)
+   * - ``ARCACHE``, ``ARPROT``, ``ARQOS``, ``ARREGION``
+     - set by the subsystem's rules for display reads
+   * - ``ARID``, ``RID``
+     - 2 bits, the plane number
+
+Each of the four IDs carries the reads of one plane, and each ID's data must
+return in order. Data of different IDs may be interleaved. A plane has at most
+32 beats outstanding, so the block never has more than 128 beats outstanding.
+Bursts are 1 to 8 beats long and never cross a 4 KB boundary. ``RREADY`` is 1
+whenever the core is out of reset, so the block never stalls the R channel.
+
+With four raw planes the block reads 0.5625 beats a cycle, which is about
+19.8 GB/s at 1.1 GHz while a half-frame is composited. Full output rate is
+specified for read latencies up to 180 ``clk`` cycles (164 ns) from the AR
+handshake to the first beat. At longer latencies the output rate may drop
+below one pixel a cycle for raw content.
+
+An error response on a beat is stored as zeros, reported in ``IRQ_STATUS``
+and does not stop the frame.
+
+
+Pixel stream
+------------
+
+``pix_valid``, ``pix_ready``, ``pix_data[23:0]``, ``pix_sof`` and ``pix_eol``
+follow the AXI-stream rules. ``pix_sof`` marks the first pixel of a frame and
+``pix_eol`` the last of each line. The block accepts ``pix_ready`` low for any
+length of time without losing pixels. With ``pix_ready`` high it sends one
+pixel a cycle within a frame.
+
+
+APB and interrupt
+-----------------
+
+The APB port is APB3 with a 12-bit byte address, so the block takes a 4 KB
+window. Accesses to core registers take wait states while they cross into the
+``clk`` domain, and refused accesses end with ``apb_pslverr``.
+
+``apb_irq`` is an active-high level from a ``pclk`` register. It stays high
+until software clears the enabled ``IRQ_STATUS`` bits. Connect it to a
+level-sensitive interrupt input, through a synchronizer if the interrupt
+controller is on another clock.
+
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - 1 during shift. It also enables the clock gates.
+   * - ``test_mode``
+     - 1 in every test mode. The reset synchronizers then pass the reset pins through.
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - six chains, listed below
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path
+   * - 0 to 3
+     - ``clk``
+     - chain ``j`` of ``u_plane0``, ``u_plane1``, ``u_plane2`` and ``u_plane3`` in that order
+   * - 4
+     - ``clk``
+     - the top's own ``clk`` flops
+   * - 5
+     - ``pclk``
+     - the top's ``pclk`` flops
+
+The timing modes are functional and scan shift. In shift both clocks run at
+100 MHz with ``scan_en`` and ``test_mode`` at 1. The chains have no lockup
+latches, so each chain is shifted by its own clock. The reset synchronizers are
+not scanned. The chain lengths are given with the netlist once the chains are
+stitched.
+
+
+Physical
+--------
+
+The outline is about 646 x 258 um (2.5:1) and is frozen at RTL freeze. Pins
+are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - AXI port (315), ``clk``, ``rst_n``
+   * - East
+     - pixel stream (28)
+   * - West
+     - APB port and ``apb_irq`` (82), ``pclk``, ``presetn``, test ports (14)
+   * - South
+     - none
+
+The block routes signals on M1 to M7. One third of the M7 tracks over the
+whole outline, in periodic bands, are left empty of every block wire, via and
+strap, and are yours for the display and NoC nets that cross the block. M8 and
+M9 carry the block's power mesh. Feed it at bump points on the M9 straps, each
+rail's bumps on a 50 um pitch. The static IR-drop limit of 3% per rail is
+shared as 2.0% in the top's mesh and 1.0% in the partitions, counted from the
+bump points. The drop ahead of the bumps is not part of it. The macro power taken for the grid is
+3.0 mW for each of the 32 line banks and 1.5 mW for each of the four
+return-buffer macros.
+
+
+Hand-off views
+--------------
+
+``make views`` and ``make gds`` build the views from a clean checkout, and
+``make signoff`` runs the sign-off of both levels. The files are written under
+``build/`` in one folder for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top
+     - Partition
+   * - Layout
+     - GDS with the partitions merged
+     - GDS
+   * - Abstract
+     - LEF
+     - LEF
+   * - Timing
+     - Liberty at the SS, TT and FF corners
+     - Liberty at the SS, TT and FF corners
+   * - Netlist
+     - Verilog with the partitions as cells
+     - Verilog
+   * - Parasitics
+     - SPEF
+     - SPEF
+   * - Constraints
+     - SDC for the functional and the shift mode
+     - SDC for the functional and the shift mode
+
+Two reports come with the views. The first shows, from the routed database,
+that every clock net from the root to the last cluster buffer runs on the trunk
+layers (M6 and M7 at the top, M5 and M6 in the partitions), apart from vias and
+pin access. The second shows that no block wire lies in the reserved M7
+tracks.
+
+The SRAM models have a typical timing view only. Timing that involves the line
+banks or the return buffer at SS or FF is therefore an estimate, derated by 10%
+in sign-off. The measured results and the sign-off state of each level are
+given in the README.

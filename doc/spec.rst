@@ -1,0 +1,822 @@
+Sagebrush-LM specification
+==========================
+
+Sagebrush-LM composites four compressed layers into one 24-bit RGB stream for
+one half of a 1440 x 3200, 120 Hz command-mode panel. The chip carries two
+compositors, one per half. A half-frame of 720 x 3200 pixels (2.3 million
+pixels) must be composited in about a quarter of the 8.33 ms frame time. At one
+pixel per 909 ps cycle this takes 2.09 ms, so the output runs at one pixel per
+cycle and every unit ahead of it must sustain that rate. Lines are up to 1,024
+pixels long.
+
+The block is built in ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) with the product's
+three manufacturability rules applied to the kit by script. It has two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+   * - Partition
+     - ``plane_decoder``
+     - ``u_plane0`` to ``u_plane3``, one per layer
+     - about 26,000 cells at ``LANES = 2``, eight 256x128 line banks
+   * - Top
+     - ``compositor``
+     - one
+     - about 17,000 own cells, four 128x64 return-buffer macros
+
+Ports, protocols and registers are given in the interface document. Figures
+that are not measured yet are marked as set after the first synthesis or
+measurement, and the measured figures are kept with the runs.
+
+
+Function
+--------
+
+You configure a frame of ``W`` x ``H`` pixels (``W`` from 1 to 1,024, ``H``
+from 1 to 4,095) and, for each of the four planes, a window and a compressed
+image in memory. Every frame line ``y`` from 0 to ``H - 1`` carries ``W``
+pixels. For each output pixel the block takes one pixel from each plane, orders
+the four by ``ZORDER``, applies each plane's color key and blends the four
+levels over the background color, bottom level first.
+
+Planes and windows
+~~~~~~~~~~~~~~~~~~
+
+A plane shows its image inside its window, which starts at frame position
+(``x0``, ``y0``) and is ``width`` x ``height`` pixels. Outside the window, and
+wherever the plane is disabled or its window is empty, the plane's pixel is
+transparent (all zero). The window is clipped to the frame, so no pixel at
+``x >= W`` or on a line ``y >= H`` is ever produced.
+
+Inside the window, frame pixel (``x``, ``y``) shows pixel ``crop + x - x0`` of
+line ``y - y0`` of the plane's shown part, where ``crop`` (0 to 15) is the
+number of pixels dropped at the left of the first tile column. That pixel lies
+in tile row ``(y - y0) / 4``, tile line ``(y - y0) mod 4`` and tile column
+``(crop + x - x0) / 16`` of the shown part.
+
+Blending
+~~~~~~~~
+
+Pixels are premultiplied RGBA8888. The destination starts as ``BG_COLOR``,
+which is opaque. For each level ``l`` from 0 (bottom) to 3 (top), the level's
+plane ``p`` is ``ZORDER[2l+1:2l]``. A plane may be named at more than one
+level and is then blended at each of them.
+
+1. If the plane's key enable is set and its pixel's R, G and B each lie in the
+   plane's inclusive range [``KEY_MIN``, ``KEY_MAX``] for that channel, the
+   pixel is replaced by transparent (all zero). A channel whose minimum is
+   above its maximum matches no pixel.
+2. Each color channel ``c`` of R, G and B becomes
+   ``dst_c = src_c + div255(dst_c * (255 - src_a))``, where
+   ``div255(x) = (x + 128 + ((x + 128) >> 8)) >> 8``.
+
+After level 3 the destination leaves as ``pix_data``. A transparent source
+leaves the destination unchanged, because ``div255(255 * d) = d``. For validly
+premultiplied pixels (each color channel at most the alpha) the sum never
+exceeds 255. For other pixels the sum is kept to its low 8 bits.
+
+The serial blend order and the color-key select follow the reference FPGA layer
+mixer (multi-path video blending IP thesis, chapters 2 and 3).
+
+
+Tile format
+-----------
+
+A plane is stored as a header array and a payload area, each at its own base
+address. A tile covers 16 x 4 pixels and is split into four 4x4 sub-blocks.
+Sub-block ``s`` (0 to 3) covers tile columns ``4s`` to ``4s + 3`` on all four
+tile lines.
+
+Tile index and addresses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A plane in memory can be wider than the part that one compositor shows,
+because a full-screen layer is shared by the two halves of the panel. Tile
+(``r``, ``c``) of the shown part therefore has the index
+
+``i = r * stride + first_column + c``
+
+where ``stride`` is the number of tiles per row in memory and ``first_column``
+is the first tile column shown. Its header is at ``header_base + 32 * i`` and
+its payload at ``payload_base + 256 * i``. All address arithmetic is 40 bits
+wide and wraps modulo 2^40. The low 5 bits of ``header_base`` and the low
+8 bits of ``payload_base`` are zero (the registers read them as zero), so a
+payload slot never crosses a 4 KB boundary.
+
+Header
+~~~~~~
+
+A header is one 32-byte beat. AXI byte ``k`` is beat bits ``[8k+7:8k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[32s+31:32s]``, s = 0 to 3
+     - base pixel of sub-block ``s`` (R ``[7:0]``, G ``[15:8]``, B ``[23:16]``, A ``[31:24]``)
+   * - ``[128+4s+3:128+4s]``, s = 0 to 3
+     - residual width ``w_s`` of sub-block ``s``, 0 to 8
+   * - ``[255:144]``
+     - reserved, ignored
+
+A width above 8 is decoded as 8 and reported as an error (see the interface
+document).
+
+Payload
+~~~~~~~
+
+The payload is a bit stream that starts at bit 0 of the tile's first beat.
+Stream bit ``256b + k`` is bit ``k`` of beat ``b``. It holds the sub-blocks in
+order ``s = 0`` to 3. Within a sub-block the 16 pixels come in raster order
+(line 0 pixels 0 to 3, then line 1, and so on). Each pixel carries the channels
+R, G, B and A, each as a ``w_s``-bit field, least significant bit first.
+Sub-block ``s`` therefore takes ``64 * w_s`` bits, and the tile's payload takes
+``64 * sum(w)`` bits.
+
+The payload is padded to whole beats, so a tile is fetched as
+``ceil(sum(w) / 4)`` beats (0 to 8). A tile of 0 beats is not fetched. At the
+end of every tile the unpacker moves its bit pointer to the next beat boundary.
+
+Each channel value is rebuilt from the base channel and the residual:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - Channel value
+   * - 0
+     - the base channel (no residual is stored)
+   * - 1 to 7
+     - ``(base + residual) mod 256``
+   * - 8
+     - the residual itself (raw pixel)
+
+For example, a tile with widths 1, 0, 0, 0 has a 64-bit payload in one beat.
+The pointer then moves from bit 64 to bit 256, and the next tile starts at the
+beginning of its own slot.
+
+
+Units
+-----
+
+Partition
+~~~~~~~~~
+
+Each partition decodes one plane into its line banks and reads one output line
+a line, one pixel per cycle.
+
+Tile requester and header parser
+   For each tile row ``r`` from 0 to ``ceil(min(height, H - y0) / 4) - 1`` it
+   fetches tile columns 0 to ``ceil((crop + vis) / 16) - 1``, where
+   ``vis = min(width, W - x0)``. Nothing is fetched for a disabled plane, an
+   empty window, ``x0 >= W`` or ``y0 >= H``. Headers are fetched in bursts of
+   up to four consecutive headers of one tile row, fewer at the row end or
+   where a burst would cross a 4 KB boundary. They go into a 16-entry header
+   store, and a header burst is requested only when the store has room for all
+   of it, counting headers in flight. Each tile's payload burst is requested in
+   tile order once its header is stored.
+Feed FIFO
+   Eight 128-bit halves (four beats). It takes the feed at one half per cycle,
+   so return-buffer entries are freed as soon as they are sent. Header beats go
+   to the header store and payload beats to the unpacker's bit buffer. The
+   partition knows the order of its own requests, since the return path is in
+   order.
+Residual unpacker
+   A bit buffer filled from the feed FIFO. Its bit pointer advances in one
+   cycle by ``4 * w * LANES``, or to the next 256-bit boundary at a tile's end,
+   with no multicycle path. The wide shifter is pipelined after the pointer
+   register. The bit buffer is cleared at ``frame_start``.
+Reconstruction lanes and write assembler
+   ``LANES`` lanes add residuals to the base or pass raw pixels. The assembler
+   packs four pixels of one line into a 128-bit word (pixel lane ``k`` at bits
+   ``[32k+31:32k]``).
+Line banks and scheduler
+   Eight single-port 256x128 banks. Bank {``buffer``, ``line``} holds tile line
+   ``line`` (0 to 3) of a tile row in buffer ``buffer = r mod 2``. The decoder
+   writes a buffer only after the reader has released it, and a bank is never
+   read and written in the same cycle.
+Reader
+   For every frame line it sends ``W`` pixels with ``pix_eol`` on the last, one
+   a cycle while it holds pixel credits. It waits for the decoder to complete a
+   tile row. A line change costs no bubble.
+
+Only words that hold shown pixels are written. Pixel ``q`` of the stored row
+(counted from the left edge of the first fetched tile column) is in word
+``q / 4``, lane ``q mod 4``. The shown pixels are ``crop`` to
+``crop + vis - 1``, and a word lands at bank address
+``(q / 4 - crop / 4) mod 256``. When ``crop mod 4`` is not zero and ``vis`` is
+1,024, the shown pixels span 257 words. The 257th word, whose address would
+wrap onto word 0, is kept in a 128-bit overflow register beside each bank
+instead.
+
+``LANES`` is 2 or 4. The value 3 is not built because one cycle's pixels would
+span two residual widths and two bank words, and 1 decodes at exactly the
+output rate with no headroom at a tile-row change. ``LANES`` is set after the
+first synthesis to whichever of 2 and 4 gives a cell count nearer 26,000.
+
+Top
+~~~
+
+AXI read master and arbiter
+   One AR per cycle at most, from a round-robin arbiter over the four planes'
+   two-entry request queues. ``ARID`` is the plane. A plane is granted only
+   when its 32-beat quarter of the return buffer has room for the whole burst.
+   The reservation is counted at the grant and released beat by beat, as each
+   beat's second half is sent to the partition. ``RREADY`` is therefore high
+   whenever the core is out of reset, and a stalled plane never blocks
+   another.
+Return buffer
+   128 x 256 bits in four 128x64 two-port macros, each holding 64 bits of every
+   entry. Plane ``p`` owns entries ``32p`` to ``32p + 31`` as a ring. An entry
+   is written at each R beat and read one beat a cycle, round-robin over the
+   planes that have a stored beat and at least two feed credits. Each beat goes
+   to its partition as two 128-bit halves on two cycles, lower half first. A
+   beat with an error response is stored as zeros.
+Join
+   One FIFO of ``PIX_CREDITS`` entries per plane. All four are popped together
+   when all are non-empty and the output FIFO has a credit, so the four
+   streams stay in lock-step.
+Z-order select and blend cascade
+   The select maps levels to planes, then four stages of two cycles each apply
+   the color key and blend as described above.
+Output stage
+   An output FIFO whose free entries are the join's admission credits, so the
+   cascade never stalls and ``pix_ready`` low is absorbed in the FIFO. It
+   drives ``pix_data`` with ``pix_sof`` and ``pix_eol``.
+APB slave, crossing and registers
+   The APB slave and its own registers (``ID``, ``IRQ_STATUS``,
+   ``IRQ_ENABLE``) are in the ``pclk`` domain. Every core register access goes
+   through an asynchronous four-entry request FIFO with Gray-coded pointers
+   into the ``clk`` domain and waits for a tagged response. Core registers are
+   double-buffered as a pending set, written by software, and an active set,
+   used by the frame. The Gray-coded crossing follows the reference FPGA layer
+   mixer (multi-path video blending IP thesis, chapter 4).
+Frame control
+   At the copy of the pending set into the active set, the top streams each
+   plane's ten configuration words to its partition over ``cfg_`` and then
+   pulses ``frame_start`` to all four partitions at once.
+
+Flow control between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port except ``clk``, ``scan_en`` and ``test_mode`` is driven by
+a flip-flop and captured by a flip-flop on the other side, and flow control
+uses credits, never a combinational ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Credits after reset
+     - Sized by
+   * - Requests (partition to top)
+     - 2
+     - the top's two-entry request queue per plane
+   * - Feed (top to partition)
+     - 8 halves
+     - the partition's feed FIFO. The top sends a beat only when it holds at least two.
+   * - Pixels (partition to top)
+     - ``PIX_CREDITS``
+     - the measured credit loop length, the smallest count that sustains one pixel a cycle
+
+Credits are reset only by ``rst_n``, never by ``frame_start``. Because the
+pixel credit count equals the loop length, each join FIFO holds about one pixel
+in steady state and the latency from bank read to ``pix_data`` is fixed.
+``PIX_CREDITS`` is 12 in both packages until the loop is measured, and is then
+set to the measured length in both.
+
+
+Pipeline and latency
+--------------------
+
+The line-bank read to ``pix_data`` latency is at most 20 cycles with
+``pix_ready`` high. It is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+     - Content
+   * - Partition
+     - 5
+     - bank read, read capture, pixel select and window mask, port register
+   * - Join and z-order
+     - 3
+     - boundary capture, join FIFO, level select
+   * - Blend cascade
+     - 8
+     - four stages of two cycles (key and product, then ``div255`` and sum)
+   * - Output
+     - 2
+     - output FIFO and ``pix_data`` register
+   * - Spare
+     - 2
+     - unassigned
+   * - Total
+     - 20
+     -
+
+The spare is assigned to no unit, so a stage can still be added at the join
+or in the cascade if layout needs it. The bit-pointer advance is the other
+loop that must close in one cycle (879 ps after the 30 ps setup uncertainty).
+
+The line-bank read stage relies on the SRAM's clock-to-output time. The SRAM
+models have a typical view only, so their SS figures (about 218 ps
+clock-to-output and 50 ps setup) are estimates, and sign-off derates them by
+10% to 240 ps and 55 ps.
+
+
+Rates and the return buffer
+---------------------------
+
+A raw plane (every width 8) needs one header beat and eight payload beats for
+each 64-pixel tile, which is 9 / 64 = 0.1406 beats a cycle at one pixel a
+cycle. Four raw planes need 0.5625 beats a cycle of the 1.0 that the 256-bit R
+channel carries, and each plane uses 18 of every 64 cycles on its feed port.
+
+Hold time of an entry
+~~~~~~~~~~~~~~~~~~~~~
+
+With 32 entries a plane, the average time an entry may be held is at most
+32 / 0.1406 = 228 cycles. An entry is held from the grant until its beat's
+second half has been sent. With read latency ``L`` (AR handshake to first R
+beat at the ports), beat ``k`` of a burst leaves the buffer ``L + 6 + 2k``
+cycles after the grant: one cycle for the AR register, ``L``, five cycles for
+the R capture, buffer write, buffer read and the two half registers, and two
+feed cycles for each earlier beat of the burst. The last beat of an 8-beat
+payload burst leaves at ``L + 20`` and the last of a 4-beat header burst at
+``L + 12``.
+
+The whole burst is reserved at the grant, and the next 8-beat burst is granted
+only when 8 entries are free. The entries freed early within one burst can
+therefore be used again only when the whole burst is out, so each payload burst
+takes 8 entries for ``L + 20`` cycles. A header burst takes 4 entries for
+``L + 12`` cycles. When it shares the quarter with three payload bursts, the 4
+entries left beside it cannot take a fourth payload burst, so in the worst case
+it takes 8.
+
+Every 256 output cycles a raw plane uses four payload bursts and one header
+burst, and its quarter offers 32 x 256 = 8,192 entry-cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Entry-cycles for four raw tiles
+     - Full rate up to
+   * - Header burst blocks 8 entries (worst case)
+     - ``32 (L + 20) + 8 (L + 12) = 40 L + 736``
+     - ``L = 186``
+   * - Header burst blocks 4 entries
+     - ``32 (L + 20) + 4 (L + 12) = 36 L + 688``
+     - ``L = 208``
+
+At ``L = 180`` the worst case uses 7,936 of 8,192 entry-cycles, a margin of
+3%. At ``L = 200`` it needs 8,736, which is 7% more than the quarter holds,
+while the better packing still leaves 4%. Full rate with four raw planes is
+therefore specified for read latencies up to 180 cycles, and the workload runs
+at that latency and must report 1,000 pixels per thousand cycles. The 200-cycle
+case is measured and reported. The 36 beats that the quarter and the feed FIFO
+hold ahead at a tile-row change help at both latencies but are not counted
+here. The five cycles of fixed pipeline are an estimate until the RTL is
+measured.
+
+Header store
+~~~~~~~~~~~~
+
+A payload burst can be requested only after its header is stored, and a
+tile's header entry is kept until the tile is decoded. With raw planes up to
+seven tiles hold an entry at once: one in decode, four with payload in the
+return-buffer quarter and two in the top's request queue. A 16-entry store
+leaves nine entries for headers ahead, so a 4-header burst can always be in
+flight. A burst is requested when four entries free up, and the first header it
+brings is needed by the request queue about six tiles (384 cycles) later,
+which covers read latencies up to about 370 cycles.
+
+An 8-entry store leaves one entry, fewer than the four a burst needs. The next
+header burst then waits until the tiles in progress drop to four, and the
+payload requests stop for a header round trip, which held raw planes to about
+85% of full rate at 180 cycles. The store has 16 entries for this reason.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is about 150 um wide and 194 um tall. All ports are on
+the north edge. The eight banks (16.72 x 84 um, pins on the west edge on M4,
+M1 to M4 blocked over the macro) stand in four columns of two, two columns
+along each side wall. The two columns of a side are mirrored so that their pin
+edges face one shared channel of at least 10 um. The requester, parser,
+unpacker and lanes sit in the north band next to the ports, and the scheduler
+and reader sit between the two sides.
+
+::
+
+   +--------------------------------------------------------+  north: all ports
+   |  requester, parser, unpacker, lanes, write assembler    |
+   +-------+----+-------+---------------+-------+----+-------+
+   | bank  | ch | bank  |               | bank  | ch | bank  |
+   | pins->|    |<-pins |   scheduler   | pins->|    |<-pins |
+   +-------+    +-------+   and reader  +-------+    +-------+
+   | bank  |    | bank  |               | bank  |    | bank  |
+   | pins->|    |<-pins |               | pins->|    |<-pins |
+   +-------+----+-------+---------------+-------+----+-------+
+     16.72   10   16.72      about 59     16.72   10   16.72   (um)
+
+The two banks of a column take 168 um of the 194 um height, which leaves about
+24 um for the north band after the core margins.
+
+Top
+~~~
+
+The top outline is about 646 x 258 um. The four partitions stand in a row along
+the south edge, ports facing north, with plain channels of 12 um at most
+between them. The band above them holds the AXI master and return buffer at the
+centre under the AXI pins, the cascade east of the centre with the output stage
+at the east edge, and the APB slave, crossing and register file at the west.
+The four 128x64 macros (8.36 x 33.6 um, pins on the west edge on M4) are placed
+as two mirrored pairs whose pin edges face a shared channel of about 10 um.
+
+::
+
+      west: APB, test            north: AXI, clk, rst_n              east: pixels
+   +----------------------------------------------------------------------------+
+   | APB slave, crossing,  |  AXI master, arbiter,  | join, z-order, cascade,   |
+   | registers             |  return buffer pairs   | output stage              |
+   +-----------+--+-----------+--+-----------+--+-----------+--------------------+
+   | u_plane0  |  | u_plane1  |  | u_plane2  |  | u_plane3  |
+   | 150 x 194 |12|           |12|           |12|           |
+   +-----------+--+-----------+--+-----------+--+-----------+
+
+The final outline is derived from the first placed partition and frozen at RTL
+freeze.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Partition
+     - Top
+   * - Signal layers
+     - M1 to M6
+     - M1 to M7, less the reserved M7 tracks
+   * - Clock trunks, root to last cluster buffer
+     - M5 and M6
+     - M6 and M7
+   * - Supply
+     - M1 to M6, pins on M6 straps
+     - M8 and M9 mesh, via stacks to the partitions' M6 pins
+   * - Reserved M7
+     - none used
+     - one third of the M7 tracks over the whole outline, in periodic bands, empty of every block wire, via and strap
+   * - Padding
+     - one site each side of scan flops, clock gates and cells with five or more pins
+     - same
+
+
+Sizes and margins
+-----------------
+
+The ASAP7 routing pitches used below are 36 nm on M3 (vertical), 48 nm on M4
+(horizontal) and M5 (vertical), and 64 nm on M6 (horizontal) and M7
+(vertical). A placement site is 0.054 x 0.27 um. The cell areas are estimates
+until the first synthesis.
+
+Partition area and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard cells, taps and macros over the core area, and is 52%
+on the routed partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Outline
+     - 150 x 194 um
+     - 29,100 um²
+   * - Line banks
+     - 8 x 16.72 x 84 um
+     - 11,236 um² (38.6%)
+   * - Macros, cells and taps at 52%
+     - 0.52 x 29,100 um²
+     - 15,132 um²
+   * - Standard cells and taps
+     - 15,132 - 11,236 um²
+     - 3,896 um² (13.4%)
+   * - Average cell
+     - 3,896 um² / 26,000
+     - 0.150 um², about 10 sites
+
+The largest groups of flip-flops are the header store (16 entries of 144 bits,
+2,304 flops), the feed FIFO (8 x 128 bits, 1,024 flops) and the eight overflow
+registers (1,024 flops). At 0.36 um² for a scan flop (1.35 x 0.27 um) these
+4,352 flops take about 1,590 um², 41% of the cell area. The logic between the
+banks has 17,864 um² outside the macros, so its average density is about 22%.
+Padding and the wide shifter raise it locally in the north band.
+
+Partition pins and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or region
+     - Demand
+     - Tracks
+     - Use
+   * - North edge, 150 um
+     - 260 ports (178 in, 82 out)
+     - 3,125 on M5
+     - one pin per 12 tracks on average
+   * - Bank pin edge, 84 um
+     - 267 signal pins
+     - 1,750 on M4
+     - 15%
+   * - Shared channel, 10 um, vertical
+     - write bus of 128 data, 8 address and 2 control nets per bank
+     - 277 on M3 and 208 on M5
+     - about 30% for one shared bus
+   * - Over the inner column, per bank height
+     - 256 read-data nets of the two banks beside it
+     - 1,312 on M6
+     - 20%, before straps and clock trunks
+
+The read data of a side leave the channel on M6 across the inner column to the
+reader, since M5 and M6 are free over a macro. This keeps the channels for the
+write bus and the pin access.
+
+Top outline, pins and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Width
+     - 4 x 150 + 3 x 12 + 2 x 5 um margin
+     - 646 um
+   * - Height
+     - 194 + 60 um band + 4 um margin
+     - 258 um
+   * - Aspect ratio
+     - 646 / 258
+     - 2.50
+   * - Return-buffer block
+     - 4 x 8.36 + 2 x 10 um channels, 33.6 um tall
+     - 53.4 x 33.6 um
+   * - Band area and use
+     - 646 x 60 um, 17,000 cells at 0.15 um² and 1,124 um² of macros
+     - 38,760 um², about 10%
+
+The band is sized by routing, not by area. About 730 nets cross the cut west
+of the return buffer: the request and feed ports of ``u_plane0`` and
+``u_plane1`` (346 nets), their pixel ports (70), the configuration ports of
+``u_plane2`` and ``u_plane3`` (76), their status (6) and the active blend
+settings that go from the register file to the cascade (228). The band offers
+1,250 horizontal tracks on M4 and 937 on M6. At 40% use these nets need about
+730 / (0.4 x 36.5 tracks per um) = 50 um of band, and the return-buffer block
+and its channels need 34 um of it, so the band is 60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or region
+     - Demand
+     - Tracks
+     - Use
+   * - North edge, 646 um
+     - 317 pins (AXI 315, ``clk``, ``rst_n``)
+     - 13,458 on M5
+     - 317 pins in the central 120 um (2,500 tracks)
+   * - West edge, 258 um
+     - 98 pins (APB 84, test 14)
+     - 5,375 on M4
+     - 2%
+   * - East edge, 258 um
+     - 28 pins (pixel stream)
+     - 5,375 on M4
+     - under 1%
+   * - Return-buffer pin edge, 33.6 um
+     - 210 signal pins
+     - 700 on M4
+     - 30%
+   * - Return-buffer channel, 10 um, vertical
+     - 420 pins of a pair
+     - 277 on M3 and 208 on M5, 525 on M6 over each macro
+     - the pins escape on M6 over their own macro
+   * - M7 over the outline
+     - chip nets
+     - 10,093, of which 3,364 reserved
+     - 6,729 left to the top
+
+Clock
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Note
+   * - Skew
+     - 100 ps
+     - from the ``clk`` pin to every register and macro clock pin, across both levels
+   * - Insertion delay
+     - 600 ps
+     - the top's tree balances its registers against the partitions' clock-pin latency from their timing views
+   * - Port-register spread
+     - about 30 ps around the mean arrival
+     - each interface's registers hang from one branch of the tree
+
+Port budgets count from the mean clock arrival at the port registers, which
+chip integration balances against the other side, so insertion delay does not
+eat into them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside (909 ps period)
+   * - AXI
+     - 400 ps
+     - 909 - 400 - 30 = 479 ps
+   * - Pixel stream
+     - 360 ps
+     - 909 - 360 - 30 = 519 ps
+   * - APB (10 ns period)
+     - 4,500 ps
+     - 10,000 - 4,500 - 30 = 5,470 ps
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail in total. A cell in a partition sees the drop of the
+top's mesh down to the partition's M6 pins plus the drop of the partition's own
+grid, so the two add, and the limit is shared as 1.0% in the partition and 2.0%
+at the top, 1.0 + 2.0 = 3.0%. The top gets the larger share because its mesh
+carries the current of all four partitions as well as its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro power
+     - Macro current at 0.63 V
+     - Share
+   * - Partition
+     - 8 x 3.0 = 24 mW
+     - 38 mA
+     - 1.0%
+   * - Top
+     - 4 x 24 + 4 x 1.5 = 102 mW
+     - 162 mA
+     - 2.0%
+
+The top is fed at bump points on the M9 straps, each rail's bumps on a 50 um
+pitch. That gives 13 x 5 = 65 bumps a rail over 646 x 258 um and about 2.5 mA
+of macro current a bump. The standard-cell power is set after the power
+analysis with the workload's activity, and the drops are set after the first
+grid analysis of each level.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells are at most 25% of each level's cells, that is about 6,500 of a
+partition's 26,000 and 4,250 of the top's 17,000. LVT is the base flavour of
+flip-flops and clock buffers. The bit-pointer loop and the blend stages are
+where SLVT is expected. The counts are set after the first placement.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - 1.1 GHz (0.909 ns)
+     - 100 MHz
+     - AXI, decode, blend, pixel output, core registers
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - APB slave and APB-side registers
+
+The partitions have ``clk`` only. The timing modes are ``func`` and ``shift``.
+In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis and both
+clocks run at 10 ns. Clock gates are ASAP7 ICG cells behind the
+``clock_gate`` wrapper, with their test enable on ``scan_en``. Signals cross
+between ``clk`` and ``pclk`` only through the request FIFO, the response
+synchronizers, the ``sync_bit`` toggles and levels, and the reset handshake.
+
+
+Resets
+------
+
+The resets are ``rst_n`` (core) and ``presetn`` (APB), both active low,
+asserted asynchronously at the pins and released through a ``reset_sync`` in
+their own domain. Every other flip-flop uses a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset. Wide data registers have
+no reset.
+
+The core reset passes from its synchronizer through a pipeline of
+``RESET_DEPTH`` stages. The partitions' ``rst_n`` ports and the top's own
+reset come from stages of equal total depth, with the partition's input capture
+flop counted, so the top and the four partitions leave reset in the same cycle.
+The APB reset passes through its synchronizer and one pipeline stage.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset alone stops the frame, holds ``m_axi_arvalid``, ``m_axi_rready``
+and ``pix_valid`` low, abandons outstanding reads (the interconnect port shares
+``rst_n``), resets both sides of the crossing and returns every core register
+to its default. The APB-side registers keep working. While the synchronized
+core-ready flag is low, core register accesses complete at once with
+``apb_pslverr`` and no effect.
+
+An APB reset alone resets the APB side and both sides of the crossing, drops
+accesses in flight, and leaves the frame in progress and the core registers
+untouched. ``apb_pready`` is low during the APB reset and until its
+synchronizer releases.
+
+Crossing reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Either reset pin resets both sides of the crossing, and the two sides leave
+reset in a fixed order, however short the reset pulse.
+
+1. The crossing reset request is ``!presetn`` or ``!rst_n``. It is synchronized
+   into each domain by a reset synchronizer followed by one pipeline flop.
+2. On the request, the ``clk`` side blocks FIFO reads and resets its read
+   pointer and response state synchronously. It reports that it is in reset.
+3. On the request, the ``pclk`` side stops writing. It clears its write pointer
+   only after it sees the ``clk`` side's report through a synchronizer.
+4. The ``pclk`` side leaves its reset phase when the request is gone.
+5. The ``clk`` side stays in reset while the request is present or the
+   ``pclk`` side is still in its reset phase, and leaves once the ``pclk``
+   side's release has been synchronized into ``clk``.
+
+The ``clk`` side therefore never compares its read pointer against a stale
+write pointer. A write pointer cleared while the ``clk`` side could still read
+would let the ``clk`` side replay an old register write, which is why reads are
+blocked first. After either reset the ``pclk`` side takes its expected response
+tag from the synchronized response tag.
+
+The core-ready flag is set while the core and the ``clk`` side of the crossing
+are both out of reset, and is synchronized into ``pclk``.
+
+
+Test
+----
+
+Every flip-flop is scanned except the reset synchronizers. The chains are
+separate per clock and have no lockup latches. The RTL carries the scan ports,
+with ``scan_in`` unused and ``scan_out`` tied to 0. The flow replaces the flops
+with scan flops and stitches the chains by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Contents
+   * - Partition
+     - 4
+     - the partition's ``clk`` flops
+   * - Top, chains 0 to 3
+     - 4
+     - chain ``j`` runs from ``scan_in[j]`` through chain ``j`` of ``u_plane0``, ``u_plane1``, ``u_plane2`` and ``u_plane3`` in that order to ``scan_out[j]``
+   * - Top, chain 4
+     - 1
+     - the top's own ``clk`` flops
+   * - Top, chain 5
+     - 1
+     - the top's ``pclk`` flops
+
+The chain lengths are set after the first synthesis. In ``test_mode`` the
+reset synchronizers pass their reset pin straight through, so the tester
+controls every reset. Shift runs at 100 MHz on both clocks with
+``scan_en`` and ``test_mode`` at 1.
