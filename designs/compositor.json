@@ -1,0 +1,81 @@
+{
+  "top": "compositor",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/plane_decoder/plane_decoder_pkg.sv",
+    "rtl/plane_decoder/bank_scheduler.sv",
+    "rtl/plane_decoder/feed_fifo.sv",
+    "rtl/plane_decoder/feed_router.sv",
+    "rtl/plane_decoder/frame_setup.sv",
+    "rtl/plane_decoder/header_parser.sv",
+    "rtl/plane_decoder/header_store.sv",
+    "rtl/plane_decoder/line_bank_ram.sv",
+    "rtl/plane_decoder/line_reader.sv",
+    "rtl/plane_decoder/pixel_output.sv",
+    "rtl/plane_decoder/reconstruction_lane.sv",
+    "rtl/plane_decoder/residual_unpacker.sv",
+    "rtl/plane_decoder/tile_requester.sv",
+    "rtl/plane_decoder/write_assembler.sv",
+    "rtl/plane_decoder/plane_decoder.sv",
+    "rtl/compositor/compositor_pkg.sv",
+    "rtl/compositor/apb_slave.sv",
+    "rtl/compositor/axi_read_master.sv",
+    "rtl/compositor/blend_cascade.sv",
+    "rtl/compositor/blend_stage.sv",
+    "rtl/compositor/config_streamer.sv",
+    "rtl/compositor/core_registers.sv",
+    "rtl/compositor/crossing_reset.sv",
+    "rtl/compositor/feed_distributor.sv",
+    "rtl/compositor/gated_register.sv",
+    "rtl/compositor/irq_event_crossing.sv",
+    "rtl/compositor/join_fifo.sv",
+    "rtl/compositor/output_stage.sv",
+    "rtl/compositor/pixel_join.sv",
+    "rtl/compositor/request_fifo.sv",
+    "rtl/compositor/reset_pipeline.sv",
+    "rtl/compositor/response_path.sv",
+    "rtl/compositor/return_buffer.sv",
+    "rtl/compositor/return_buffer_ram.sv",
+    "rtl/compositor/zorder_select.sv",
+    "rtl/compositor/compositor.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "compositor_tb",
+    "files": [
+      "model/compositor_model.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/compositor_tb_pkg.sv",
+      "tb/axi_read_slave.sv",
+      "tb/pixel_sink.sv",
+      "tb/compositor_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/compositor_model.sv",
+  "macros": ["plane_decoder", "fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/compositor_func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and evaluation of a multi-path video blending IP (thesis), chapters 2 and 3",
+      "Research and design of an improved AHB-based OSD soft core (thesis)"
+    ]
+  }
+}

@@ -1,0 +1,46 @@
+# Plane decoder partition sign-off
+
+include = "signoff/plane_decoder.limits.toml"
+design = "designs/plane_decoder.json"
+
+[files]
+synth = "build/plane_decoder/synth/plane_decoder.v"
+def = "build/plane_decoder/final.def"
+gds = "build/plane_decoder/final.gds"
+
+# Boundary budgets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/plane_decoder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/plane_decoder_shift.sdc"]
+
+# Line banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
