@@ -3,7 +3,7 @@
 package plane_decoder_pkg;
 
   // Decode lanes, 2 or 4
-  localparam int LANES = 2;
+  localparam int LANES = 4;
 
   // Pixel credits, equal to the credit loop length
   localparam int PIX_CREDITS = 12;
