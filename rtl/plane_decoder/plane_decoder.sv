@@ -32,15 +32,19 @@ module plane_decoder
   // Leave the scan chains to the flow, which stitches them after placement
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, test_mode, scan_in};
+  assign unused_scan = ^{scan_en, scan_in};
   assign scan_out = 4'd0;
 
   // Capture the reset like every other port
+  logic reset_captured_n;
   logic reset_n;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    reset_captured_n <= rst_n;
   end
+
+  // Take the reset port directly in test mode so that the pins control every reset
+  assign reset_n = test_mode ? rst_n : reset_captured_n;
 
   // Configure the frame
   logic        frame_go;

@@ -1,0 +1,19 @@
+// Two-flop synchronizer
+
+module sync_bit #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  // Sample and resample each bit
+  always_ff @(posedge clk) begin
+    stage <= d;
+    q <= stage;
+  end
+
+endmodule
