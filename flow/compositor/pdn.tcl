@@ -1,0 +1,47 @@
+# Compositor power grid
+
+# Join every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Build rails and straps for the band
+# M5 and M6 straps join the band's rails. M7 straps stand only in the free part of each band
+# period: 32 free tracks (2.048 um) hold one VDD and one VSS strap, every fourth period.
+set m7_period [expr {$m7_period_tracks * 0.064}]
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.456 -pitch [expr {4 * $m7_period}] -offset 0.2
+
+# Build the M8 and M9 mesh
+# M9 carries the bumps, one rail every 25 um so that each rail's bumps lie 50 um apart.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+
+# Join the layers
+# Cut pitches on V6 and V8 follow the kit's via spacing rules, which the default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Land the M7 straps on the partitions' M6 pins
+define_pdn_grid -name partitions -voltage_domains Core -macro -cells plane_decoder
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# Feed the return-buffer macros from M5 straps
+define_pdn_grid -name return_buffer -voltage_domains Core -macro -cells fakeregfile_128x64 -grid_over_pg_pins
+add_pdn_stripe -grid return_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.0
+add_pdn_connect -grid return_buffer -layers {M4 M5}
+add_pdn_connect -grid return_buffer -layers {M5 M6}
+
+pdngen
+
+# Make the M9 straps the supply pins
+pin_supply_straps M9

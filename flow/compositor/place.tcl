@@ -1,0 +1,35 @@
+# Compositor placement
+
+source flow/compositor/setup.tcl
+open_stage [file join $block_dir 1_floorplan.odb]
+
+# Place globally for timing and routability
+global_placement -timing_driven -routability_driven -density $place_density
+save_stage [file join $block_dir 2_1_global_place.odb]
+
+# Stitch the top's own chains by location
+# Chains 0 to 3 run through the partitions as the netlist connects them. Chain 4 takes every
+# core-clock flop of the top and chain 5 every APB-clock flop.
+foreach {chain clock} {4 clk 5 pclk} {
+  set walk [lindex [order_scan_flops [scan_flops_of_clock $clock] 1 10.0] 0]
+  set walk [clear_chain_end $walk $sync_first_stages]
+  stitch_scan_chains [list $walk] [list "scan_in\[$chain\]"] [list "scan_out\[$chain\]"]
+}
+if {[report_unchained_flops]} { error "place: scan flops left outside the chains" }
+save_stage [file join $block_dir 2_2_scan_stitch.odb]
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
+# Legalize and refine
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 2_place
+save_stage [file join $block_dir 2_place.odb]
+write_def [file join $block_dir 2_place.def]

@@ -1,0 +1,45 @@
+# Session set-up
+
+# Apply constraints, wire values and padding
+# Placement padding and routing layers live in the session, not the database, so every stage
+# applies them again.
+proc apply_session_settings {} {
+  read_sdc $::sdc_file
+  set_kit_wire_rc
+  set_layout_dont_use
+  pad_dense_cells
+}
+
+# Set signal and clock trunk layers once the tracks exist
+proc apply_routing_rules {} {
+  set_routing_layers -signal $::signal_layers
+  set_clock_trunk_layers {*}$::clock_trunk_layers
+}
+
+# Open the synthesized netlist
+proc open_netlist {} {
+  read_cell_views
+  foreach lef $::macro_lefs { read_lef $lef }
+  read_timing_views $::corners $::macro_libs
+  read_verilog $::netlist
+  link_design $::block
+  apply_session_settings
+}
+
+# Open a stage database
+proc open_stage {path} {
+  read_db $path
+  read_timing_views $::corners $::macro_libs
+  apply_session_settings
+  apply_routing_rules
+}
+
+# Find the macro instances of one master, sorted by name
+proc macros_of {master_name} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend names [$inst getName] }
+  }
+  return [lmap name [lsort -dictionary $names] { $block findInst $name }]
+}
