@@ -1,0 +1,130 @@
+# Tool commands of the CI checks
+
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+CHECK_THREADS ?= 4
+CHECKS := $(BUILD)/ci
+
+# Faults of the placement log
+# Each pattern is a message that the layout tool prints for one of the four fault classes: an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro and an unconnected supply.
+PLACE_LOG_FAULTS := \
+	-e 'unconstrained endpoint' -e 'SDC-002' -e 'STA-0(337|339|340|341|342|343|344|345|346|347|349|350)' \
+	-e 'not found' -e 'matches nothing' -e 'matched no' \
+	-e 'MPL-0[0-9]+.*(overlap|outside|illegal)' -e 'DPL-00(17|18|20|21)' -e 'illegal' \
+	-e 'PDN-0(110|232|233)' -e 'unconnected (power|ground|supply)' -e 'no (VDD|VSS) connection' \
+	-e '^\[ERROR'
+
+# Check the placement log of one block
+define place_log_rules
+place-log-$(1): $(BUILD)/$(1)/2_place.odb
+	@log=$(BUILD)/$(1)/logs/2_place.log; \
+	for stage_log in $(BUILD)/$(1)/logs/1_floorplan.log $$$$log; do \
+	  test -s $$$$stage_log || { echo "place log: $$$$stage_log is missing"; exit 1; }; \
+	done; \
+	grep -q 'wrote $(BUILD)/$(1)/2_place.odb' $$$$log || { echo "place log: placement did not finish"; exit 1; }; \
+	faults=$$$$(grep -E -i -h $(PLACE_LOG_FAULTS) $(BUILD)/$(1)/logs/1_floorplan.log $$$$log || true); \
+	if [ -n "$$$$faults" ]; then echo "$$$$faults" | head -40; echo "place log: $$$$(echo "$$$$faults" | wc -l) fault lines"; exit 1; fi; \
+	echo "place log: no fault lines in the floorplan and placement logs of $(1)"
+.PHONY: place-log-$(1)
+endef
+$(foreach block,plane_decoder compositor,$(eval $(call place_log_rules,$(block))))
+
+# Export the placed database as DEF and netlist
+# The open tools and the sign-off command cannot read the layout tool's database, so the placed
+# stage is written again as DEF, and the netlist without the tap cells, which have no function.
+define export_rules
+$(BUILD)/$(1)/2_place.def: $(BUILD)/$(1)/2_place.odb
+	mkdir -p $(CHECKS)/$(1)
+	printf '%s\n' 'read_db $$<' 'write_def $$@' \
+	  'write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL} $(BUILD)/$(1)/2_place.v' \
+	  > $(CHECKS)/$(1)/export_place.tcl
+	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit $(CHECKS)/$(1)/export_place.tcl \
+	  2>&1 | tee $(CHECKS)/$(1)/export_place.log
+
+$(BUILD)/$(1)/2_place.v: $(BUILD)/$(1)/2_place.def
+
+place-def-$(1): $(BUILD)/$(1)/2_place.def
+.PHONY: place-def-$(1)
+endef
+$(foreach block,plane_decoder compositor,$(eval $(call export_rules,$(block))))
+
+# Equivalence of the placed partition and its RTL
+# The checker refuses paths through the build link and inputs in its working folder, so it runs
+# in the real folder with its inputs one folder below. The scan outputs leave both designs and
+# scan_en is held low, because the chains exist only in the netlist.
+EQ_LIBS = $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)))
+EQ_BOXES_plane_decoder := fakeram_256x128
+EQ_MACRO_LIBS_plane_decoder = $(KIT_LIBS)/fakeram_256x128.lib
+EQ_WALL_S ?= 1200
+comma := ,
+space := $(subst ,, )
+EQ_JOB_LIBS_plane_decoder = $(subst $(space),$(comma) ,$(strip $(EQ_LIBS) $(EQ_MACRO_LIBS_plane_decoder)))
+
+define eqcheck_rules
+eqcheck-$(1): $(BUILD)/$(1)/2_place.v $$(RTL_$(1))
+	rm -rf $(BUILD)/ci/eqcheck/$(1)
+	mkdir -p $(BUILD)/ci/eqcheck/$(1)/inputs
+	$(GATESYN) ref --top $(1) --lib $(EQ_LIBS) $$(EQ_MACRO_LIBS_$(1)) --blackbox $$(EQ_BOXES_$(1)) \
+	  --remove-port scan_out --findings $(BUILD)/ci/eqcheck/$(1)/findings.txt \
+	  -o $(BUILD)/ci/eqcheck/$(1)/inputs/reference.v $$(RTL_$(1)) \
+	  2>&1 | tee $(BUILD)/ci/eqcheck/$(1)/reference.log
+	sed -E -e 's/^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out;/\1wire\2 scan_out;/' \
+	  -e '/^module $(1)\b/,/\);/{s/\bscan_out\b,?\s*//}' \
+	  $(BUILD)/$(1)/2_place.v > $(BUILD)/ci/eqcheck/$(1)/inputs/netlist.v
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(EQ_JOB_LIBS_$(1))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(CHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(BUILD)/ci/eqcheck/$(1)/job.yaml
+	cd $(realpath $(BUILD))/ci/eqcheck/$(1) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
+.PHONY: eqcheck-$(1)
+endef
+$(eval $(call eqcheck_rules,plane_decoder))
+
+# Four-state simulation after reset
+# The simulator runs the bench in four states, so a control output that no reset reaches stays
+# unknown. The fault run repeats it on a copy of the RTL in which one control register has lost its
+# reset, and passes only when the bench reports that output.
+XPROP_BENCH := tests/xprop/compositor_xprop_tb.sv
+XPROP_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv
+XPROP_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_RTL = $(PACKAGES) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/plane_decoder/*.sv rtl/compositor/*.sv))
+XPROP_FAULT_FILE := rtl/compositor/output_stage.sv
+XPROP_FAULT_EDIT := s/if \(!port_rst_n\) begin/if (1'b0) begin/
+
+# Simulate: source list, log
+xprop_sim = $(POPPY) sim -f $(1) -v $(XPROP_CELLS) -nospecify --top compositor_xprop_tb \
+	--timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) 2>&1 | tee $(2)
+
+xprop: $(XPROP_RTL) $(XPROP_MACROS) $(XPROP_BENCH)
+	mkdir -p $(CHECKS)/xprop
+	printf '%s\n' $(XPROP_RTL) $(XPROP_MACROS) $(XPROP_BENCH) > $(CHECKS)/xprop/sources.f
+	$(call xprop_sim,$(CHECKS)/xprop/sources.f,$(CHECKS)/xprop/sim.log)
+	grep -q '^XPROP PASS' $(CHECKS)/xprop/sim.log
+
+xprop-fault: $(XPROP_RTL) $(XPROP_MACROS) $(XPROP_BENCH)
+	rm -rf $(CHECKS)/xprop_fault
+	mkdir -p $(CHECKS)/xprop_fault
+	cp --parents $(XPROP_RTL) $(CHECKS)/xprop_fault/
+	sed -E -i "$(XPROP_FAULT_EDIT)" $(CHECKS)/xprop_fault/$(XPROP_FAULT_FILE)
+	! cmp -s $(XPROP_FAULT_FILE) $(CHECKS)/xprop_fault/$(XPROP_FAULT_FILE)
+	printf '%s\n' $(addprefix $(CHECKS)/xprop_fault/,$(XPROP_RTL)) $(XPROP_MACROS) $(XPROP_BENCH) \
+	  > $(CHECKS)/xprop_fault/sources.f
+	! $(call xprop_sim,$(CHECKS)/xprop_fault/sources.f,$(CHECKS)/xprop_fault/sim.log)
+	grep -q '^XPROP FAIL' $(CHECKS)/xprop_fault/sim.log
+	grep -q 'pix_valid is unknown' $(CHECKS)/xprop_fault/sim.log
+	@echo "xprop fault: the bench reported the register left without reset"
+
+.PHONY: xprop xprop-fault

@@ -1,0 +1,19 @@
+# Tool commands for synthesis and layout
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+THREADS ?= 8
+
+# Synthesize: top, netlist, SDC, source list, extra Liberty files, report folder
+synthesize = mkdir -p $(6) && THREADS=$(THREADS) $(GATESYN) tools/synth.tcl \
+	$(1) $(2) $(3) $(4) "$(5)" $(6) 2>&1 | tee $(6)/synth.log
+
+# Run one layout script: script, log file
+layout = mkdir -p $(dir $(2)) && $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
+
+# Tool versions for the run records
+tool-versions:
+	@$(GATESYN) --version
+	@$(LAYPNR) -version
+
+.PHONY: tool-versions
