@@ -49,15 +49,20 @@ module axi_read_master
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= '0;
+      for (int p = 0; p < PLANES; p++) begin
+        capture_len[p] <= 4'd0;
+      end
     end else begin
       capture_valid <= req_valid;
+      for (int p = 0; p < PLANES; p++) begin
+        capture_len[p] <= req_len[p];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PLANES; p++) begin
       capture_addr[p] <= req_addr[p];
-      capture_len[p] <= req_len[p];
     end
   end
 
@@ -87,10 +92,20 @@ module axi_read_master
       end
     end
 
+    // Reset the lengths, which the return-buffer check reads before the first request
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        for (int e = 0; e < REQ_CREDITS; e++) begin
+          queue_len[p][e] <= 4'd0;
+        end
+      end else if (queue_write[p]) begin
+        queue_len[p][write_pointer] <= capture_len[p];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (queue_write[p]) begin
         queue_addr[p][write_pointer] <= capture_addr[p];
-        queue_len[p][write_pointer] <= capture_len[p];
       end
     end
   end

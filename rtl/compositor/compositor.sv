@@ -51,6 +51,7 @@ module compositor
   logic [PLANES-1:0] plane_rst_n;
   logic              core_early_rst_n;
   logic              core_rst_n;
+  logic              output_rst_n;
   logic              port_rst_n;
   logic              pclk_rst_sync_n;
   logic              apb_rst_n;
@@ -149,6 +150,7 @@ module compositor
     .plane_rst_n      (plane_rst_n),
     .core_early_rst_n (core_early_rst_n),
     .core_rst_n       (core_rst_n),
+    .output_rst_n     (output_rst_n),
     .port_rst_n       (port_rst_n)
   );
 
@@ -389,7 +391,7 @@ module compositor
 
   output_stage u_output_stage (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (output_rst_n),
     .port_rst_n    (port_rst_n),
     .frame_start   (frame_start_core),
     .frame_height  (frame_height),

@@ -33,18 +33,31 @@ module output_stage
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
+  logic [POINTER_BITS:0]   count_up;
+  logic [POINTER_BITS:0]   count_down;
+  logic [POINTER_BITS:0]   count_kept;
+  logic [POINTER_BITS:0]   count_popped;
   logic                    stored;
   logic                    transfer;
   logic                    output_free;
   logic                    push;
   logic                    pop;
   logic [11:0]             line_count;
+  logic                    last_line;
 
   assign stored = count != '0;
-  assign transfer = pix_valid && pix_ready;
-  assign output_free = !pix_valid || pix_ready;
-  assign pop = output_free && stored;
   assign push = blend_valid;
+
+  // Let pix_ready only select between values that are ready before it arrives
+  assign transfer = pix_ready ? pix_valid : 1'b0;
+  assign output_free = pix_ready ? 1'b1 : !pix_valid;
+  assign pop = pix_ready ? stored : (stored && !pix_valid);
+
+  // Prepare the next count for a pop and for no pop
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
+  assign count_kept = push ? count_up : count;
+  assign count_popped = push ? count : count_down;
 
   // Queue every pixel, so that pix_ready only reaches the read side
   always_ff @(posedge clk) begin
@@ -59,7 +72,7 @@ module output_stage
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      count <= pop ? count_popped : count_kept;
     end
   end
 
@@ -102,6 +115,8 @@ module output_stage
   end
 
   // Count lines sent to find the end of the frame
+  assign last_line = line_count + 12'd1 == frame_height;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_count <= 12'd0;
@@ -111,7 +126,7 @@ module output_stage
       if (frame_start) begin
         line_count <= 12'd0;
       end else if (transfer && pix_eol) begin
-        if (line_count + 12'd1 == frame_height) begin
+        if (last_line) begin
           line_count <= 12'd0;
           frame_done <= 1'b1;
         end else begin

@@ -9,6 +9,7 @@ module reset_pipeline
   output logic [PLANES-1:0] plane_rst_n,
   output logic              core_early_rst_n,
   output logic              core_rst_n,
+  output logic              output_rst_n,
   output logic              port_rst_n
 );
 
@@ -31,10 +32,18 @@ module reset_pipeline
     end
   end
 
+  // Give the output stage its own copy of the last stage to keep its reset net short
+  logic output_copy;
+
+  always_ff @(posedge clk) begin
+    output_copy <= stage[RESET_DEPTH-2];
+  end
+
   // Bypass the pipeline in test mode, where the synchronizer already passes the pin
   assign plane_rst_n = test_mode ? {PLANES{rst_sync_n}} : plane_stage;
   assign core_early_rst_n = test_mode ? rst_sync_n : stage[RESET_DEPTH-2];
   assign core_rst_n = test_mode ? rst_sync_n : stage[RESET_DEPTH-1];
+  assign output_rst_n = test_mode ? rst_sync_n : output_copy;
 
   // Assert the interface reset at the first edge, so that no port stays valid through the pipeline
   assign port_rst_n = rst_sync_n && core_rst_n;

@@ -102,6 +102,7 @@ module frame_setup (
 
   // Derive room right of and below the window origin
   logic [11:0] x_room;
+  logic [6:0]  y_room_low;
   logic [12:0] y_room;
   logic        x_inside;
   logic        y_inside;
@@ -112,7 +113,7 @@ module frame_setup (
 
   always_ff @(posedge clk) begin
     x_room <= {1'b0, frame_width} - {1'b0, win_x0};
-    y_room <= {1'b0, frame_height} - {1'b0, win_y0};
+    y_room_low <= {1'b0, frame_height[5:0]} - {1'b0, win_y0[5:0]};
     x_inside <= win_x0 < frame_width;
     y_inside <= win_y0 < frame_height;
     header_start <= header_base + {19'd0, first_column};
@@ -123,6 +124,13 @@ module frame_setup (
     win_width_a <= win_width;
     win_height_a <= win_height;
     crop_a <= crop;
+  end
+
+  // Finish the room below with the borrow of the low half
+  // The split takes the spare cycle of the start delay, so the clipped height now settles at the edge that
+  // raises frame_go and the derived values cannot take a further stage without a longer delay.
+  always_ff @(posedge clk) begin
+    y_room <= {7'({1'b0, frame_height[11:6]} - {1'b0, win_y0[11:6]} - {6'd0, y_room_low[6]}), y_room_low[5:0]};
   end
 
   // Clip the window to the frame

@@ -76,10 +76,14 @@ module residual_unpacker
   logic          advance;
   logic          tile_end;
   logic          subblock_end;
+  logic [1:0]    next_subblock;
 
   assign tile_end = group_index == GL'(GROUPS_PER_TILE - 1);
   assign subblock_end = group_index[SUBBLOCK_SHIFT-1:0] == SUBBLOCK_SHIFT'(GROUPS_PER_SUBBLOCK - 1);
   assign tile_load = next_valid && (!tile_valid || (advance && tile_end));
+
+  // Wrap the sub-block index in two bits so that the width select stays inside the four widths
+  assign next_subblock = group_index[GL-1:SUBBLOCK_SHIFT] + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_go) begin
@@ -109,7 +113,7 @@ module residual_unpacker
         end
         group_index <= group_index + GL'(1);
         if (subblock_end && !tile_end) begin
-          width <= tile_widths[4*(group_index[GL-1:SUBBLOCK_SHIFT]+2'd1) +: 4];
+          width <= tile_widths[4*next_subblock +: 4];
         end
       end
     end

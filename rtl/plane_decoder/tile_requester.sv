@@ -69,11 +69,19 @@ module tile_requester
   // Issue a header burst when the store has room for all of it
   logic       header_issue;
   logic [5:0] reserved_after;
+  logic [4:0] reserved_issued;
+  logic [4:0] reserved_issued_freed;
+  logic [4:0] reserved_freed;
 
   assign reserved_after = {1'b0, reserved} + {3'd0, burst_length};
   assign header_issue = walk_active && burst_ready && credits != 2'd0 && !order_full && reserved_after <= 6'(HEADER_ENTRIES);
   assign payload_accept = payload_valid && credits != 2'd0 && !order_full && !header_issue;
   assign issue = header_issue || payload_accept;
+
+  // Prepare the reservation for each case, so that the late header_freed only selects
+  assign reserved_issued = reserved_after[4:0];
+  assign reserved_issued_freed = reserved_after[4:0] - 5'd1;
+  assign reserved_freed = reserved - 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +97,11 @@ module tile_requester
       if (header_issue && burst_ends_row && walk_row == last_row) begin
         walk_active <= 1'b0;
       end
-      reserved <= reserved + (header_issue ? {2'd0, burst_length} : 5'd0) - {4'd0, header_freed};
+      if (header_issue) begin
+        reserved <= header_freed ? reserved_issued_freed : reserved_issued;
+      end else if (header_freed) begin
+        reserved <= reserved_freed;
+      end
     end
   end
 
