@@ -43,12 +43,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "compositor_tb",
@@ -57,20 +73,48 @@
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/fakeregfile_128x64.sv",
       "tb/compositor_tb_pkg.sv",
+      "tb/compositor_tb_bus.sv",
+      "tb/compositor_test.sv",
       "tb/axi_read_slave.sv",
       "tb/pixel_sink.sv",
       "tb/compositor_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=tiles +seed=1",
+      "+test=windows +seed=2",
+      "+test=split +seed=3",
+      "+test=lines +seed=4",
+      "+test=registers +seed=5",
+      "+test=errors +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=apb_reset +seed=8",
+      "+test=workload",
+      "+test=latency200",
+      "+test=stalls +seed=11",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/compositor_model.sv",
-  "macros": ["plane_decoder", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "plane_decoder",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/compositor_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/compositor_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

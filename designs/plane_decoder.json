@@ -19,9 +19,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "compositor_tb",
     "files": [
@@ -53,6 +61,8 @@
       "tb/macros/fakeram_256x128.sv",
       "tb/macros/fakeregfile_128x64.sv",
       "tb/compositor_tb_pkg.sv",
+      "tb/compositor_tb_bus.sv",
+      "tb/compositor_test.sv",
       "tb/axi_read_slave.sv",
       "tb/pixel_sink.sv",
       "tb/compositor_tb.sv"
@@ -60,14 +70,38 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_plane0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=tiles +seed=1",
+      "+test=windows +seed=2",
+      "+test=split +seed=3",
+      "+test=lines +seed=4",
+      "+test=registers +seed=5",
+      "+test=errors +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=apb_reset +seed=8",
+      "+test=workload",
+      "+test=latency200",
+      "+test=stalls +seed=11",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/compositor_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/plane_decoder_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/plane_decoder_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [
