@@ -96,13 +96,15 @@ module apb_slave
   end
 
   // Complete the access one cycle after its response is known
+  // An access cut off by a crossing reset ends with an error even on a tag match, because the reset value
+  // of the response tag can equal the tag that was sent while the request itself was cleared from the FIFO.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else if (waiting) begin
       apb_pready <= response_match || cross_in_reset;
-      apb_pslverr <= !response_match || held_error;
+      apb_pslverr <= !response_match || held_error || cross_in_reset;
     end else if (access && !(is_core && core_ready)) begin
       apb_pready <= 1'b1;
       apb_pslverr <= is_core;

@@ -115,6 +115,9 @@ module crossing_reset (
   end
 
   assign pclk_write_clear = pclk_cleared;
-  assign pclk_core_ready = clk_ready_sync && !pclk_in_reset;
+
+  // Drop the ready flag on the synchronized request itself, one cycle before the reset phase starts.
+  // The core side's flag falls two cycles late, so a write let through then would be cleared from the FIFO unread.
+  assign pclk_core_ready = clk_ready_sync && !pclk_in_reset && pclk_request_n;
 
 endmodule
