@@ -25,6 +25,7 @@ module axi_read_slave
     address_t address;
     int       beats;
     longint   due;
+    bit       shortened;
   } burst_t;
 
   burst_t       queue [4][$];
@@ -109,8 +110,17 @@ module axi_read_slave
     burst.address = address;
     burst.beats = beats;
     burst.due = due;
+    burst.shortened = 0;
+
+    // Return one beat less than requested, with m_axi_rlast on the last beat sent
+    if (short_burst_plane == int'(id) && beats >= 2) begin
+      burst.beats = beats - 1;
+      burst.shortened = 1;
+      short_burst_plane = -1;
+      $display("[%0t] burst at %h for plane %0d returns %0d of its %0d beats", $time, address, id, beats - 1, beats);
+    end
     queue[id].push_back(burst);
-    outstanding_beats += beats;
+    outstanding_beats += burst.beats;
   endtask
 
   // Check the address and read channels during rst_n
@@ -189,6 +199,7 @@ module axi_read_slave
         beats_returned++;
         outstanding_beats--;
         if (beat_index[id] == queue[id][0].beats) begin
+          if (queue[id][0].shortened) short_burst_returned = 1;
           void'(queue[id].pop_front());
           beat_index[id] = 0;
           active_id = -1;

@@ -36,6 +36,10 @@ package compositor_tb_pkg;
   int beats_returned = 0;
   int outstanding_beats = 0;
 
+  // Short burst for a feed length error, armed with the plane that takes it
+  int short_burst_plane = -1;
+  bit short_burst_returned = 0;
+
   int failures = 0;
   int checks = 0;
 
@@ -67,6 +71,7 @@ package compositor_tb_pkg;
   int            pixels_checked = 0;
   int            pixel_mismatches = 0;
   bit            check_fetch = 1;
+  bit            pixels_unspecified = 0;
   bit [12:0]     irq_expected = 0;
   bit            irq_known = 1;
   int            stall_cycles = 0;
@@ -149,6 +154,7 @@ package compositor_tb_pkg;
 
   function automatic void take_pixel(color_t value, bit sof, bit eol);
     color_t expected;
+    if (pixels_unspecified) return;
     if (current == null) begin
       if (frames.size() == 0) begin
         pixel_mismatches++;

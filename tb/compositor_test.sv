@@ -18,9 +18,12 @@ package compositor_test_pkg;
     apb_result_t in_flight_result = APB_OKAY;
     address_t next_region = 40'h00_1000_0000;
     int       tile_count = 0;
+    random_source read_filler;
 
+    // Give reads their own source of apb_pwdata, so that the other stimulus stays as it was
     function new(virtual compositor_tb_bus bus);
       this.bus = bus;
+      read_filler = new(seed_plusarg() * 17 + 11);
     endfunction
 
     // Run one transfer, which the caller may start between clock edges
@@ -36,7 +39,8 @@ package compositor_test_pkg;
       bus.apb_penable <= 0;
       bus.apb_pwrite <= write;
       bus.apb_paddr <= 12'(address);
-      bus.apb_pwdata <= data;
+      // Drive random data on reads, which the slave must ignore
+      bus.apb_pwdata <= write ? data : 32'(read_filler.next());
       @(posedge bus.pclk);
       bus.apb_penable <= 1;
       forever begin
@@ -202,13 +206,16 @@ package compositor_test_pkg;
       if (value[1:0] != 0) fail($sformatf("STATUS %h with no frame running", value));
       if (value[31:16] != 16'(frames_completed))
         fail($sformatf("STATUS.FRAME_COUNT %0d, expected %0d", value[31:16], frames_completed));
-      read_register(REG_IRQ_STATUS, value);
-      if (irq_known) $display("[%0t] IRQ_STATUS %h, expected %h", $time, value, irq_expected);
-      else $display("[%0t] IRQ_STATUS %h, not tracked across a reset", $time, value);
-      if (value[11:8] != 0) fail($sformatf("IRQ_STATUS %h reports a feed length error", value));
-      if (irq_known && value[12:0] != irq_expected)
-        fail($sformatf("IRQ_STATUS %h, expected %h", value, irq_expected));
-      if (value[31:13] != 0) fail($sformatf("IRQ_STATUS %h has bits above 12", value));
+      // Read twice, since a read must not clear a bit
+      for (int k = 0; k < 2; k++) begin
+        read_register(REG_IRQ_STATUS, value);
+        if (irq_known) $display("[%0t] IRQ_STATUS %h, expected %h", $time, value, irq_expected);
+        else $display("[%0t] IRQ_STATUS %h, not tracked across a reset", $time, value);
+        if (value[11:8] != 0) fail($sformatf("IRQ_STATUS %h reports a feed length error", value));
+        if (irq_known && value[12:0] != irq_expected)
+          fail($sformatf("IRQ_STATUS %h, expected %h", value, irq_expected));
+        if (value[31:13] != 0) fail($sformatf("IRQ_STATUS %h has bits above 12", value));
+      end
       write_register(REG_IRQ_STATUS, IRQ_MASK);
       read_register(REG_IRQ_STATUS, value);
       if (value != 0) fail($sformatf("IRQ_STATUS %h after clearing every bit", value));
@@ -549,6 +556,15 @@ package compositor_test_pkg;
       program_plane(3, layer[3], 0, 8, 0, 1, 1024, 6);
       // The plane whose window starts on line 1 may hold the output there while its first tile row decodes
       start_frame("cropped_lines", 1, 0, 0, 4);
+
+      // Put raw pixels on top in the 257th word, where every tile line differs, over three tile rows
+      wait_not_armed();
+      set_frame(1024, 12, 24'h5A5A5A, 8'h1B);
+      program_plane(0, make_layer(3, 65, WIDTHS_RAW), 0, 3, 0, 0, 1024, 12);
+      program_plane(1, layer[0], 2, 6, 0, 0, 1024, 8);
+      program_plane(2, layer[1], 1, 1, 0, 0, 1024, 8);
+      program_plane(3, layer[2], 0, 13, 0, 0, 1024, 8);
+      start_frame("cropped_raw_lines", 1);
       check_idle();
     endtask
 
@@ -568,6 +584,9 @@ package compositor_test_pkg;
       foreach (addresses[i]) check_register(addresses[i]);
       $display("[%0t] %0d reset values checked", $time, addresses.size());
 
+      // Read them all again, since a read must not write
+      foreach (addresses[i]) check_register(addresses[i]);
+
       // Unmapped addresses read zero and ignore writes
       unmapped = '{'h020, 'h0FC, 'h12C, 'h13C, 'h200, 'h7F0, 'hFFC};
       foreach (unmapped[i]) begin
@@ -583,12 +602,16 @@ package compositor_test_pkg;
             check_register(addresses[i]);
           end
 
+      // Read every register once more
+      foreach (addresses[i]) check_register(addresses[i]);
+
       // Read after read with different values
       write_register(REG_BG_COLOR, 32'h00A1B2C3);
       write_register(REG_ZORDER, 32'h0000_0039);
       for (int k = 0; k < 6; k++) begin
         check_register(REG_BG_COLOR);
         check_register(REG_ZORDER);
+        check_register(REG_FRAME_SIZE);
         check_register(REG_ID);
         check_register(plane_register(k % 4, KEY_MAX));
       end
@@ -694,6 +717,47 @@ package compositor_test_pkg;
       for (int p = 0; p < 4; p++) program_plane(p, layer[(p + 2) % 4], 0, p * 4, 0, 0, 112, 8);
       start_frame("errors_2");
       check_idle();
+
+      // Shorten one burst of each plane in turn, then run a frame after the last recovery
+      for (int p = 0; p < 4; p++) feed_length_case(p);
+      random_frame(128, 8);
+      start_frame("feed_length_recovery");
+      check_idle();
+    endtask
+
+    // Return one beat too few on plane p alone, check that only its feed length bit is set, then recover
+    task feed_length_case(int p);
+      bit [31:0] value;
+      longint start;
+      set_frame(128, 8, 24'h102030, 8'hE4);
+      for (int q = 0; q < 4; q++)
+        program_plane(q, make_layer(2, 8, q == p ? WIDTHS_RAW : WIDTHS_LOW), 0, 0, 0, 0, 128, 8);
+      short_burst_returned = 0;
+      short_burst_plane = p;
+      pixels_unspecified = 1;
+      start_frame($sformatf("feed_length_plane%0d", p));
+      start = cycle;
+      while (!short_burst_returned && cycle - start < 20000) @(posedge bus.clk);
+      if (!short_burst_returned) fail($sformatf("no burst of plane %0d was shortened", p));
+
+      // Wait well past the interrupt crossing, then expect this plane's bit alone
+      repeat (200) @(posedge bus.clk);
+      wait_pclk(10);
+      read_register(REG_IRQ_STATUS, value);
+      $display("[%0t] IRQ_STATUS %h after a short burst on plane %0d", $time, value, p);
+      checks++;
+      if (value[11:8] != 4'(1 << p)) fail($sformatf("IRQ_STATUS %h after a short burst on plane %0d alone", value, p));
+      if (value[3:0] != 0 || (value[7:4] & ~4'(1 << p)) != 0)
+        fail($sformatf("IRQ_STATUS %h reports errors of other planes after a short burst on plane %0d", value, p));
+
+      // Recover with a core reset, as the pixels of the plane are unspecified until then
+      short_burst_plane = -1;
+      pulse_rst_n(100.0);
+      wait_core_ready();
+      pixels_unspecified = 0;
+      write_register(REG_IRQ_STATUS, IRQ_MASK);
+      irq_expected = 0;
+      irq_known = 1;
     endtask
 
     // Program four planes over the whole frame
