@@ -16,21 +16,22 @@ module irq_event_crossing
 
   logic [IRQ_SOURCES-1:0] pending;
   logic [IRQ_SOURCES-1:0] toggle;
-  logic [5:0]             timer;
+  logic [4:0]             timer;
   logic [IRQ_SOURCES-1:0] toggle_sync;
   logic [IRQ_SOURCES-1:0] toggle_previous;
   logic                   running_sync;
 
-  // Collect events and toggle at most once every 64 cycles
-  // The spacing keeps each toggle level for several APB clock periods, so two close events never cancel.
+  // Collect events and toggle at most once every 32 cycles
+  // The spacing holds each toggle level for about three APB clock periods, so two close events never
+  // cancel, and an event still reaches IRQ_STATUS within the eight APB clock cycles it is allowed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
       toggle <= '0;
-      timer <= 6'd0;
+      timer <= 5'd0;
     end else begin
-      timer <= timer + 6'd1;
-      if (timer == 6'd0) begin
+      timer <= timer + 5'd1;
+      if (timer == 5'd0) begin
         toggle <= toggle ^ pending;
         pending <= event_pulse;
       end else begin
