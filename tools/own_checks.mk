@@ -1,0 +1,251 @@
+# Tool commands of the project's own checks
+
+POPPY ?= poppy
+LAYPNR ?= laypnr
+OWN_THREADS ?= 3
+OWN := $(BUILD)/own_checks
+HANDOFF_REPORTS := $(BUILD)/reports
+OWN_BLOCKS := plane_decoder compositor
+
+# Name this file in sub-makes when the top-level Makefile does not include it
+OWN_MAKE_FILES := -f $(firstword $(MAKEFILE_LIST)) \
+	$(if $(shell grep -l 'include tools/own_checks.mk' $(firstword $(MAKEFILE_LIST))),,-f tools/own_checks.mk)
+
+# Routed results of each level
+FINAL_DEF_plane_decoder ?= $(BUILD)/plane_decoder/final.def
+FINAL_DEF_compositor ?= $(BUILD)/compositor/final.def
+FINAL_V_plane_decoder ?= $(BUILD)/plane_decoder/final.v
+FINAL_V_compositor ?= $(BUILD)/compositor/final.v
+FINAL_SPEF_plane_decoder ?= $(BUILD)/plane_decoder/final.spef
+FINAL_SPEF_compositor ?= $(BUILD)/compositor/final.spef
+
+# Targets of the specification that sign-off does not measure
+TRUNK_LAYERS_plane_decoder := M5 M6
+TRUNK_LAYERS_compositor := M6 M7
+# Clock pin access below the trunk layers may take 1 um of wire a pin.
+CLOCK_STUB_LIMIT_UM := 1.0
+SLVT_LIMIT_PCT := 25
+CHANNEL_LIMIT_UM := 12
+CLOCK_SKEW_LIMIT_PS := 100
+CLOCK_INSERTION_LIMIT_PS := 600
+PARTITIONS := u_plane0 u_plane1 u_plane2 u_plane3
+
+# Abstracts of each level
+KIT_LEF := $(PLATFORM_DIR)/lef
+CELL_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+LEFS_plane_decoder = $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef
+LEFS_compositor = $(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(VIEWS)/plane_decoder.lef
+
+# Clock trunk layers
+clock_trunks = python3 -B scripts/clock_trunk_report.py --def $(2) --lef $(LEFS_$(1)) \
+	--sdc constraints/$(1)_func.sdc --trunk-layers $(TRUNK_LAYERS_$(1)) \
+	--stub-limit-um $(CLOCK_STUB_LIMIT_UM) --report $(3)
+
+# Reserved M7 bands
+reserved_m7 = python3 -B scripts/reserved_m7_report.py --def $(1) --lef $(LEFS_compositor) \
+	--settings flow/compositor/setup.tcl --report $(2)
+
+# SLVT share
+slvt_share = python3 -B scripts/slvt_share.py --netlist $(2) --top $(1) --limit-pct $(SLVT_LIMIT_PCT)
+
+# Partition channels
+channel_width = python3 -B scripts/channel_width.py --def $(1) --lef $(LEFS_compositor) \
+	--master plane_decoder --count $(words $(PARTITIONS)) --limit-um $(CHANNEL_LIMIT_UM)
+
+# Flat timing: mode, corner, SDC, report
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) FLAT_TOP=compositor \
+	FLAT_TOP_NETLIST=$(FINAL_V_compositor) FLAT_TOP_SPEF=$(FINAL_SPEF_compositor) \
+	FLAT_PARTITION_LEF=$(VIEWS)/plane_decoder.lef FLAT_PARTITION_NETLIST=$(FINAL_V_plane_decoder) \
+	FLAT_PARTITION_SPEF=$(FINAL_SPEF_plane_decoder) FLAT_PARTITIONS="$(PARTITIONS)" \
+	FLAT_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_PS) FLAT_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_PS) \
+	$(LAYPNR) -threads $(OWN_THREADS) -no_splash -exit scripts/flat_timing.tcl
+
+# Latency bench on the RTL
+LATENCY_BENCH := tests/latency/compositor_latency_tb.sv
+LATENCY_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/macros/icg_cell.sv
+LATENCY_RTL = $(wildcard rtl/*/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/plane_decoder/*.sv rtl/compositor/*.sv))
+
+# Simulate the latency bench: folder holding sources.f, log
+latency_sim = $(POPPY) sim -f $(1)/sources.f --top compositor_latency_tb --timescale 1ps/1ps \
+	--seed 1 --threads $(OWN_THREADS) 2>&1 | tee $(2)
+
+# Cell models for the gate-level runs
+# The kit ships RVT models only, so the LVT and SLVT names are made from them, and the shared primitives are
+# kept in one file. Each flop's output gets 10 ps of delay, because in a zero-delay run a flop behind more
+# clock buffers would otherwise capture its neighbour's new value.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(OWN)/cells
+$(CELL_MODELS)/cells.f:
+	rm -rf $(CELL_MODELS)
+	mkdir -p $(CELL_MODELS)
+	awk '/^primitive/{keep=1} keep{print} /^endprimitive/{keep=0}' \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $(CELL_MODELS)/primitives.v
+	for flavour in R L SL; do \
+	  for model in $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v $(CELL_MODEL_DIR)/empty.v; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e 's/buf (QN, int_fwire_IQN);/buf #0.01 (QN, int_fwire_IQN);/' $$model \
+	      | awk '/^primitive/{skip=1} !skip{print} /^endprimitive/{skip=0}' \
+	      > $(CELL_MODELS)/$$(basename $$model .v)_$$flavour.v; \
+	  done; \
+	done
+	{ echo "-v $(CELL_MODELS)/primitives.v"; ls $(CELL_MODELS)/*_R.v $(CELL_MODELS)/*_L.v $(CELL_MODELS)/*_SL.v | sed 's/^/-v /'; } > $@
+
+# Scan shift through every chain of a netlist set: folder holding sources.f, bench top, scan flop count, log
+scan_sim = $(POPPY) sim -f $(1)/sources.f -nospecify --timescale 1ns/1ps --top $(2) --seed 1 \
+	--threads $(OWN_THREADS) +scan_flops=$(3) 2>&1 | tee $(4)
+scan_flops = $$(grep -c -E '^\s*SDFH' $(1))
+
+# Write the source list of a scan run: folder, netlists, bench
+define scan_sources
+	mkdir -p $(1)
+	{ cat $(CELL_MODELS)/cells.f; echo tb/macros/fakeram_256x128.sv; echo tb/macros/fakeregfile_128x64.sv; \
+	  printf '%s\n' $(2) tests/scan/scan_chain_checker.sv $(3); } > $(1)/sources.f
+endef
+
+# Each check's command
+OWN_CHECKS := clock-trunks-plane_decoder clock-trunks-compositor reserved-m7 \
+	flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff \
+	slvt-share-plane_decoder slvt-share-compositor channel-width latency \
+	scan-shift-plane_decoder scan-shift-compositor
+
+define block_check_rules
+clock-trunks-$(1):
+	$$(call clock_trunks,$(1),$$(FINAL_DEF_$(1)),$(HANDOFF_REPORTS)/clock_trunks_$(1).rpt)
+
+slvt-share-$(1):
+	$$(call slvt_share,$(1),$$(FINAL_V_$(1)))
+
+.PHONY: clock-trunks-$(1) slvt-share-$(1)
+endef
+$(foreach block,$(OWN_BLOCKS),$(eval $(call block_check_rules,$(block))))
+
+reserved-m7:
+	$(call reserved_m7,$(FINAL_DEF_compositor),$(HANDOFF_REPORTS)/reserved_m7.rpt)
+
+channel-width:
+	$(call channel_width,$(FINAL_DEF_compositor))
+
+define flat_rules
+flat-timing-$(1)-$(2):
+	mkdir -p $(OWN)/flat
+	$$(call flat_timing,$(1),$(3),constraints/compositor_$(1).sdc,$(OWN)/flat/$(1)_$(2).rpt) \
+	  2>&1 | tee $(OWN)/flat/$(1)_$(2).log
+
+.PHONY: flat-timing-$(1)-$(2)
+endef
+$(foreach mode,func shift,$(eval $(call flat_rules,$(mode),ss,SS)) $(eval $(call flat_rules,$(mode),ff,FF)))
+
+latency:
+	mkdir -p $(OWN)/latency
+	printf '%s\n' $(LATENCY_RTL) $(LATENCY_MODELS) $(LATENCY_BENCH) > $(OWN)/latency/sources.f
+	$(call latency_sim,$(OWN)/latency,$(OWN)/latency/sim.log)
+	grep -q 'latency: PASS' $(OWN)/latency/sim.log
+
+scan-shift-plane_decoder: $(CELL_MODELS)/cells.f
+	$(call scan_sources,$(OWN)/scan/plane_decoder,$(FINAL_V_plane_decoder),tests/scan/plane_decoder_scan_tb.sv)
+	$(call scan_sim,$(OWN)/scan/plane_decoder,plane_decoder_scan_tb,$(call scan_flops,$(FINAL_V_plane_decoder)),$(OWN)/scan/plane_decoder/sim.log)
+	grep -q 'scan: PASS' $(OWN)/scan/plane_decoder/sim.log
+
+scan-shift-compositor: $(CELL_MODELS)/cells.f
+	$(call scan_sources,$(OWN)/scan/compositor,$(FINAL_V_plane_decoder) $(FINAL_V_compositor),tests/scan/compositor_scan_tb.sv)
+	$(call scan_sim,$(OWN)/scan/compositor,compositor_scan_tb,$$(( $(call scan_flops,$(FINAL_V_compositor)) + $(words $(PARTITIONS)) * $(call scan_flops,$(FINAL_V_plane_decoder)) )),$(OWN)/scan/compositor/sim.log)
+	grep -q 'scan: PASS' $(OWN)/scan/compositor/sim.log
+
+# Run every check and count the results
+# Each check runs to its end even when an earlier one has failed, and its log stays in build/own_checks/logs.
+own-checks:
+	@mkdir -p $(OWN)/logs
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own checks: running $$check"; \
+	  if $(MAKE) --no-print-directory $(OWN_MAKE_FILES) $$check > $(OWN)/logs/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "own checks: $$check PASS"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$check"; echo "own checks: $$check FAIL"; \
+	    grep -v FIGURE $(OWN)/logs/$$check.log | tail -4 | sed "s/^/    /"; \
+	  fi; \
+	  grep -h 'FIGURE' $(OWN)/logs/$$check.log | sed 's/^/    /' || true; \
+	done; \
+	echo "own checks: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: reserved-m7 channel-width latency scan-shift-plane_decoder scan-shift-compositor own-checks
+
+# Negative runs
+# Each check is fed a damaged copy of one input under build/own_checks/negative and must fail with its own
+# message. A crash or a missing file does not count as seen failing.
+NEGATIVE := $(OWN)/negative
+OWN_NEGATIVES := clock-trunks reserved-m7 flat-timing slvt-share channel-width latency scan-shift
+
+# Expect a failure with a message: command, log, message
+expect_failure = if ( $(1) ) > $(2) 2>&1; then echo "negative: the check passed on a damaged input"; exit 1; fi; \
+	grep -q -e $(3) $(2) || { echo "negative: the check failed without $(3)"; tail -5 $(2); exit 1; }; \
+	echo "negative: failed as expected with $(3)"
+
+# Move the partition's first trunk net below the trunk layers
+negative-clock-trunks:
+	mkdir -p $(NEGATIVE)/clock_trunks
+	awk '/^NETS /{nets=1} nets && /^    - clknet_0_clk /{hit=1} hit{gsub(/ M5 /," M3 "); gsub(/ M6 /," M4 ")} \
+	  hit && /;[[:space:]]*$$/{hit=0} {print}' $(FINAL_DEF_plane_decoder) > $(NEGATIVE)/clock_trunks/final.def
+	$(call expect_failure,$(call clock_trunks,plane_decoder,$(NEGATIVE)/clock_trunks/final.def,$(NEGATIVE)/clock_trunks/report.rpt),$(NEGATIVE)/clock_trunks/run.log,'clock trunk nets leave')
+
+# Move the top's first M7 strap to the centre of the first reserved band
+negative-reserved-m7:
+	mkdir -p $(NEGATIVE)/reserved_m7
+	awk '/^SPECIALNETS /{special=1} special && !moved && /NEW M7 [0-9]+ \+ SHAPE STRIPE/{gsub(/\( [0-9]+ /,"( 2544 "); moved=1} {print}' \
+	  $(FINAL_DEF_compositor) > $(NEGATIVE)/reserved_m7/final.def
+	$(call expect_failure,$(call reserved_m7,$(NEGATIVE)/reserved_m7/final.def,$(NEGATIVE)/reserved_m7/report.rpt),$(NEGATIVE)/reserved_m7/run.log,'shapes lie inside the reserved M7 bands')
+
+# Time the top against a 300 ps clock
+negative-flat-timing:
+	mkdir -p $(NEGATIVE)/flat
+	sed -e 's/-period 909 /-period 300 /' constraints/compositor_func.sdc > $(NEGATIVE)/flat/compositor_func.sdc
+	$(call expect_failure,$(call flat_timing,func,SS,$(NEGATIVE)/flat/compositor_func.sdc,$(NEGATIVE)/flat/func_ss.rpt),$(NEGATIVE)/flat/run.log,'FAIL: setup slack')
+
+# Turn every RVT cell of the partition into SLVT
+negative-slvt-share:
+	mkdir -p $(NEGATIVE)/slvt
+	sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_V_plane_decoder) > $(NEGATIVE)/slvt/final.v
+	$(call expect_failure,$(call slvt_share,plane_decoder,$(NEGATIVE)/slvt/final.v),$(NEGATIVE)/slvt/run.log,'FAIL: SLVT cells are')
+
+# Move the last partition 5 um east
+negative-channel-width:
+	mkdir -p $(NEGATIVE)/channels
+	awk '/^    - u_plane3 plane_decoder /{for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 5000; break }} {print}' \
+	  $(FINAL_DEF_compositor) > $(NEGATIVE)/channels/final.def
+	$(call expect_failure,$(call channel_width,$(NEGATIVE)/channels/final.def),$(NEGATIVE)/channels/run.log,'channels between partitions are wider')
+
+# Add three register stages to the partition's pixel port
+negative-latency:
+	rm -rf $(NEGATIVE)/latency
+	mkdir -p $(NEGATIVE)/latency
+	cp -r rtl $(NEGATIVE)/latency/
+	patch -s -d $(NEGATIVE)/latency -p1 < tests/latency/late_pixel_port.patch
+	printf '%s\n' $(addprefix $(NEGATIVE)/latency/,$(LATENCY_RTL)) $(LATENCY_MODELS) $(LATENCY_BENCH) > $(NEGATIVE)/latency/sources.f
+	$(call expect_failure,$(call latency_sim,$(NEGATIVE)/latency,$(NEGATIVE)/latency/sim.log) && grep -q 'latency: PASS' $(NEGATIVE)/latency/sim.log,$(NEGATIVE)/latency/run.log,'latency: FAIL')
+
+# Tie the scan input of the partition's first scan flop low
+negative-scan-shift: $(CELL_MODELS)/cells.f
+	mkdir -p $(NEGATIVE)/scan
+	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(FINAL_V_plane_decoder) > $(NEGATIVE)/scan/final.v
+	$(call scan_sources,$(NEGATIVE)/scan,$(NEGATIVE)/scan/final.v,tests/scan/plane_decoder_scan_tb.sv)
+	$(call expect_failure,$(call scan_sim,$(NEGATIVE)/scan,plane_decoder_scan_tb,$(call scan_flops,$(NEGATIVE)/scan/final.v),$(NEGATIVE)/scan/sim.log) && grep -q 'scan: PASS' $(NEGATIVE)/scan/sim.log,$(NEGATIVE)/scan/run.log,'scan: FAIL')
+
+# Run every negative run and count those seen failing
+own-checks-negative:
+	@mkdir -p $(OWN)/logs
+	@passed=0; failed=0; failures=""; \
+	for check in $(OWN_NEGATIVES); do \
+	  echo "own checks negative: running $$check"; \
+	  if $(MAKE) --no-print-directory $(OWN_MAKE_FILES) negative-$$check > $(OWN)/logs/negative-$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "own checks negative: $$check failed on its damaged input, as it must"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$check"; echo "own checks negative: $$check did not fail as it must"; \
+	    tail -5 $(OWN)/logs/negative-$$check.log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "own checks negative: not seen failing:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix negative-,$(OWN_NEGATIVES)) own-checks-negative
