@@ -56,12 +56,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both reset pins assert asynchronously and release through a reset synchronizer in each domain, the crossing's reset request included"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers pass the pins straight to the reset pipelines, and the tester holds the pins steady while the chains shift"
-
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }

@@ -44,3 +44,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# Routed utilization
+# The specification plans 52% of the core for cells, taps and banks on the routed partition; a few points either
+# way are allowed for the clock tree and repair.
+[[goal]]
+figure = "utilisation_pct"
+min = 49
+max = 55
