@@ -39,6 +39,7 @@ package compositor_model;
   localparam int        IRQ_FRAME_DONE    = 12;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
+  localparam bit [1:0] RESP_EXOKAY = 2'b01;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
   localparam bit [1:0] RESP_DECERR = 2'b11;
 

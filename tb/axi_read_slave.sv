@@ -197,6 +197,7 @@ module axi_read_slave
         id = int'(rid);
         beat_index[id]++;
         beats_returned++;
+        if (rresp != RESP_OKAY) interrupt_event(id);
         outstanding_beats--;
         if (beat_index[id] == queue[id][0].beats) begin
           if (queue[id][0].shortened) short_burst_returned = 1;

@@ -172,6 +172,38 @@ module compositor_tb;
     end
   end
 
+  // Count pclk edges from the timed event to apb_irq
+  // The read at a pclk edge gives apb_irq before that edge's update, so a high value here was set at the
+  // previous edge. The first edge after the event shows the level that the event met, which must be low.
+  int      irq_edges = 0;
+  realtime irq_rise_time = 0;
+  always @(posedge apb_irq) irq_rise_time = $realtime;
+
+  always @(posedge pclk) begin
+    if (!irq_event_seen || irq_sample_done) begin
+      irq_edges = 0;
+    end else if ($realtime > irq_event_time) begin
+      irq_edges++;
+      if (apb_irq === 1'b1 && irq_edges == 1) begin
+        fail($sformatf("apb_irq already high at the IRQ_STATUS[%0d] event timed at %0t", irq_timed_bit,
+                       irq_event_time));
+        irq_sample_done = 1;
+      end else if (apb_irq === 1'b1) begin
+        irq_samples++;
+        irq_edge_count[irq_edges - 1]++;
+        if (irq_edges - 1 > irq_worst_edges) irq_worst_edges = irq_edges - 1;
+        if (irq_rise_time - irq_event_time > irq_worst_ns) irq_worst_ns = irq_rise_time - irq_event_time;
+        irq_sample_done = 1;
+      end else if (irq_edges > IRQ_LIMIT_EDGES) begin
+        fail($sformatf("apb_irq still low %0d pclk edges after the IRQ_STATUS[%0d] event at %0t", IRQ_LIMIT_EDGES,
+                       irq_timed_bit, irq_event_time));
+        irq_samples++;
+        irq_edge_count[IRQ_LIMIT_EDGES + 1]++;
+        irq_sample_done = 1;
+      end
+    end
+  end
+
   // Take pixels and check that full-rate frames never stall
   always @(posedge clk) begin
     if (rst_n && cycle - core_reset_end_cycle > RESET_GRACE_CYCLES) begin

@@ -79,6 +79,18 @@ package compositor_tb_pkg;
   longint        last_frame_cycles = 0;
   realtime       last_frame_start_time = 0;
 
+  // Interrupt timing
+  // An event reaches IRQ_STATUS by the eighth pclk edge after it, and apb_irq follows at the ninth.
+  localparam int IRQ_LIMIT_EDGES = 9;
+  int            irq_timed_bit = -1;
+  bit            irq_event_seen = 0;
+  bit            irq_sample_done = 0;
+  realtime       irq_event_time = 0;
+  int            irq_samples = 0;
+  int            irq_worst_edges = 0;
+  realtime       irq_worst_ns = 0;
+  int            irq_edge_count [IRQ_LIMIT_EDGES + 2];
+
   function automatic longint seed_plusarg();
     longint seed;
     seed = 1;
@@ -90,6 +102,13 @@ package compositor_tb_pkg;
     failures++;
     if (failures <= 40) $display("[%0t] ERROR: %s", $time, message);
     if (failures == 40) $display("[%0t] further errors are counted but not printed", $time);
+  endfunction
+
+  // Note the first event of the timed IRQ_STATUS bit, at the clock edge that carries it
+  function automatic void interrupt_event(int index);
+    if (index != irq_timed_bit || irq_event_seen) return;
+    irq_event_seen = 1;
+    irq_event_time = $realtime;
   endfunction
 
   function automatic void clear_fetch_counts();
@@ -128,6 +147,7 @@ package compositor_tb_pkg;
                longint'(current.pixels()) * 1000 / cycles);
     end
     irq_expected[IRQ_FRAME_DONE] = 1;
+    interrupt_event(IRQ_FRAME_DONE);
     for (int p = 0; p < 4; p++) begin
       int header_beats;
       int payload_beats;

@@ -216,6 +216,7 @@ package compositor_test_pkg;
           fail($sformatf("IRQ_STATUS %h, expected %h", value, irq_expected));
         if (value[31:13] != 0) fail($sformatf("IRQ_STATUS %h has bits above 12", value));
       end
+      check_irq_line(value[12:0]);
       write_register(REG_IRQ_STATUS, IRQ_MASK);
       read_register(REG_IRQ_STATUS, value);
       if (value != 0) fail($sformatf("IRQ_STATUS %h after clearing every bit", value));
@@ -223,6 +224,64 @@ package compositor_test_pkg;
       irq_known = 1;
       $display("[%0t] idle check: %0d frames completed, %0d pixels checked", $time, frames_completed,
                pixels_checked);
+    endtask
+
+    task expect_irq_line(bit [31:0] enable, bit level);
+      write_register(REG_IRQ_ENABLE, enable);
+      wait_pclk(2);
+      checks++;
+      if (bus.apb_irq !== level)
+        fail($sformatf("apb_irq %b with IRQ_ENABLE %h, expected %b", bus.apb_irq, enable, level));
+    endtask
+
+    // Drive apb_irq from each set IRQ_STATUS bit alone, then from all clear bits, and restore IRQ_ENABLE
+    task check_irq_line(bit [12:0] status);
+      bit [31:0] saved;
+      read_register(REG_IRQ_ENABLE, saved);
+      for (int i = 0; i <= IRQ_FRAME_DONE; i++)
+        if (status[i]) expect_irq_line(32'(1) << i, 1);
+      expect_irq_line(32'(~status), 0);
+      write_register(REG_IRQ_ENABLE, saved);
+    endtask
+
+    // Clear IRQ_STATUS, enable one bit alone and time its next event to apb_irq
+    task time_next_interrupt(int index);
+      write_register(REG_IRQ_ENABLE, 32'(1) << index);
+      write_register(REG_IRQ_STATUS, IRQ_MASK);
+      wait_pclk(2);
+      checks++;
+      if (bus.apb_irq !== 1'b0) fail($sformatf("apb_irq %b after clearing IRQ_STATUS", bus.apb_irq));
+      irq_event_seen = 0;
+      irq_sample_done = 0;
+      irq_timed_bit = index;
+    endtask
+
+    task wait_interrupt_sample(string name);
+      longint start;
+      start = cycle;
+      while (!irq_sample_done && cycle - start < 20000) @(posedge bus.clk);
+      checks++;
+      if (!irq_event_seen) fail($sformatf("%s: no IRQ_STATUS[%0d] event to time", name, irq_timed_bit));
+      else if (!irq_sample_done) fail($sformatf("%s: IRQ_STATUS[%0d] event never timed", name, irq_timed_bit));
+      irq_timed_bit = -1;
+    endtask
+
+    // Stop timing, clear every bit once the last event has crossed, and check the number of samples
+    task finish_interrupt_timing(string name, int expected);
+      string counts;
+      wait_pclk(12);
+      write_register(REG_IRQ_ENABLE, 0);
+      write_register(REG_IRQ_STATUS, IRQ_MASK);
+      irq_expected = 0;
+      counts = "";
+      for (int k = 1; k <= IRQ_LIMIT_EDGES; k++) counts = {counts, $sformatf(" %0d", irq_edge_count[k])};
+      $display("[%0t] %s: %0d events timed, %0d of them beyond the limit of %0d pclk edges", $time, name,
+               irq_samples, irq_edge_count[IRQ_LIMIT_EDGES + 1], IRQ_LIMIT_EDGES);
+      $display("[%0t] %s: latest apb_irq rise within the limit at pclk edge %0d (%0.1f ns after the event)", $time,
+               name, irq_worst_edges, irq_worst_ns);
+      $display("[%0t] %s: events by pclk edge of the rise, 1 to %0d:%s", $time, name, IRQ_LIMIT_EDGES, counts);
+      checks++;
+      if (irq_samples != expected) fail($sformatf("%s: %0d events timed, expected %0d", name, irq_samples, expected));
     endtask
 
     function address_t allocate(longint bytes);
@@ -565,6 +624,16 @@ package compositor_test_pkg;
       program_plane(2, layer[1], 1, 1, 0, 0, 1024, 8);
       program_plane(3, layer[2], 0, 13, 0, 0, 1024, 8);
       start_frame("cropped_raw_lines", 1);
+
+      // Run 4,095 lines of five pixels, with windows near the top and the bottom of the frame
+      wait_not_armed();
+      read_latency = 40;
+      set_frame(5, 4095, 24'h203040, 8'hE4);
+      program_plane(0, make_layer(124, 1, WIDTHS_RANDOM), 0, 3, 0, 3600, 5, 500);
+      program_plane(1, make_layer(50, 1, WIDTHS_LOW), 0, 0, 2, 1, 3, 200);
+      program_plane(2, make_layer(1, 1, WIDTHS_RAW), 0, 0, 0, 4094, 5, 1);
+      disable_plane(3);
+      start_frame("tall_frame");
       check_idle();
     endtask
 
@@ -593,6 +662,15 @@ package compositor_test_pkg;
         write_register(unmapped[i], 32'hFFFF_FFFF);
         check_register(unmapped[i]);
       end
+
+      // ID and STATUS ignore writes, and a CTRL write without START does nothing while not armed
+      write_register(REG_ID, 32'hFFFF_FFFF);
+      write_register(REG_STATUS, 32'hFFFF_FFFF);
+      write_register(REG_CTRL, 0);
+      write_register(REG_CTRL, 32'hFFFF_FFFE);
+      check_register(REG_ID);
+      check_register(REG_STATUS);
+      check_register(REG_CTRL);
 
       // Write patterns and read them back through the field masks
       for (int pass = 0; pass < 2; pass++)
@@ -631,6 +709,7 @@ package compositor_test_pkg;
       start_frame("armed_1");
 
       // The block was idle, so the copy has happened and the next write is accepted for the next frame
+      write_register(REG_CTRL, 0);
       write_register(REG_BG_COLOR, 32'h00C0FFEE);
       write_register(REG_ZORDER, 32'h0000_001B);
       start_frame("armed_2");
@@ -640,6 +719,11 @@ package compositor_test_pkg;
       write_register(REG_BG_COLOR, 32'h0055AA55, 1);
       write_register(plane_register(1, WIN_POS), 32'h0001_0004, 1);
       start_frame("second_start", 0, 0, 1);
+      write_register(REG_CTRL, 0, 1);
+      write_register(REG_CTRL, 32'hFFFF_FFFE, 1);
+      write_register(REG_STATUS, 32'hFFFF_FFFF);
+      write_register(REG_ID, 0);
+      check_register(REG_ID);
       check_register(REG_BG_COLOR);
       check_register(plane_register(1, WIN_POS));
       read_register(REG_STATUS, value);
@@ -653,6 +737,13 @@ package compositor_test_pkg;
       write_register(REG_ZORDER, 32'h0000_00E4, 1);
       wait_frames();
       check_idle();
+
+      // A STATUS write leaves FRAME_COUNT as it was
+      write_register(REG_STATUS, 0);
+      read_register(REG_STATUS, value);
+      checks++;
+      if (value != {16'(frames_completed), 16'h0})
+        fail($sformatf("STATUS %h after a STATUS write, expected FRAME_COUNT %0d alone", value, frames_completed));
 
       // FRAME_DONE through IRQ_ENABLE to apb_irq
       write_register(REG_IRQ_ENABLE, 32'h0000_1000);
@@ -681,12 +772,31 @@ package compositor_test_pkg;
       write_register(REG_IRQ_ENABLE, 0);
       irq_expected = 13'h1000;
       check_idle();
+      frame_done_timing();
+      check_idle();
+    endtask
+
+    // Time FRAME_DONE over frames of 1 to 48 pixels a line and 1 to 3 lines, with every plane disabled
+    task frame_done_timing();
+      for (int p = 0; p < 4; p++) disable_plane(p);
+      for (int k = 0; k < 48; k++) begin
+        string name;
+        name = $sformatf("frame_done_timing_%0d", k);
+        set_frame(1 + k, 1 + k % 3, 24'h0, 8'hE4);
+        time_next_interrupt(IRQ_FRAME_DONE);
+        start_frame(name);
+        wait_frames();
+        wait_interrupt_sample(name);
+      end
+      finish_interrupt_timing("FRAME_DONE timing", 48);
     endtask
 
     // Errored beats and headers with widths above 8
     task test_errors();
       layer_image layer [4];
+      bit [1:0] codes [3];
       int marked;
+      codes = '{RESP_SLVERR, RESP_DECERR, RESP_EXOKAY};
       read_latency = 180;
       read_jitter = 12;
       interleave = 1;
@@ -698,15 +808,15 @@ package compositor_test_pkg;
       memory.set_response(layer[0].header_address(0, 2), RESP_SLVERR);
       memory.set_response(layer[0].header_address(1, 5), RESP_DECERR);
       marked = 0;
-      for (int k = 0; k < 16 && marked < 2; k++) begin
+      for (int k = 0; k < 16 && marked < 3; k++) begin
         address_t payload;
         payload = layer[1].payload_address(k / 8, k % 8);
-        if (memory.payload_length_at(payload) >= 2) begin
-          memory.set_response(payload + address_t'(32 * marked), marked == 0 ? RESP_SLVERR : RESP_DECERR);
+        if (memory.payload_length_at(payload) >= (marked < 2 ? 2 : 3)) begin
+          memory.set_response(payload + address_t'(32 * marked), codes[marked]);
           marked++;
         end
       end
-      if (marked < 2) fail("no payload beats to mark with errors");
+      if (marked < 3) fail("no payload beats to mark with errors");
 
       set_frame(128, 8, 24'h808080, 8'hE4);
       for (int p = 0; p < 4; p++) program_plane(p, layer[p], 0, 0, 0, 0, 128, 8);
@@ -723,6 +833,38 @@ package compositor_test_pkg;
       random_frame(128, 8);
       start_frame("feed_length_recovery");
       check_idle();
+      rresp_timing();
+      check_idle();
+    endtask
+
+    // Time one errored header a frame on each plane in turn, over read latencies of 8 to 55 cycles
+    task rresp_timing();
+      layer_image layer [4];
+      bit [1:0] codes [3];
+      codes = '{RESP_SLVERR, RESP_DECERR, RESP_EXOKAY};
+      read_jitter = 0;
+      interleave = 0;
+      arready_percent = 100;
+      set_frame(16, 4, 24'h405060, 8'hE4);
+      for (int p = 0; p < 4; p++) begin
+        layer[p] = make_layer(1, 1, WIDTHS_RANDOM);
+        disable_plane(p);
+      end
+      for (int k = 0; k < 48; k++) begin
+        string name;
+        int p;
+        p = k % 4;
+        name = $sformatf("rresp_timing_%0d", k);
+        read_latency = 8 + k;
+        memory.set_response(layer[p].header_address(0, 0), codes[k % 3]);
+        if (k > 0) disable_plane((k + 3) % 4);
+        program_plane(p, layer[p], 0, 0, 0, 0, 16, 4);
+        time_next_interrupt(p);
+        start_frame(name);
+        wait_frames();
+        wait_interrupt_sample(name);
+      end
+      finish_interrupt_timing("RRESP timing", 48);
     endtask
 
     // Return one beat too few on plane p alone, check that only its feed length bit is set, then recover
@@ -749,6 +891,9 @@ package compositor_test_pkg;
       if (value[11:8] != 4'(1 << p)) fail($sformatf("IRQ_STATUS %h after a short burst on plane %0d alone", value, p));
       if (value[3:0] != 0 || (value[7:4] & ~4'(1 << p)) != 0)
         fail($sformatf("IRQ_STATUS %h reports errors of other planes after a short burst on plane %0d", value, p));
+      expect_irq_line(32'(1) << (8 + p), 1);
+      expect_irq_line(32'h0F00 & ~(32'(1) << (8 + p)), 0);
+      write_register(REG_IRQ_ENABLE, 0);
 
       // Recover with a core reset, as the pixels of the plane are unspecified until then
       short_burst_plane = -1;
