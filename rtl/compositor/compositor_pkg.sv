@@ -4,7 +4,7 @@ package compositor_pkg;
 
   // Planes and credits
   localparam int PLANES = 4;
-  localparam int PIX_CREDITS = 12;
+  localparam int PIX_CREDITS = 9;
   localparam int REQ_CREDITS = 2;
   localparam int FEED_CREDITS = 8;
 

@@ -40,7 +40,6 @@ module line_reader (
   logic        in_x;
   logic [1:0]  lane;
   logic [8:0]  word_address;
-  logic        need_read;
 
   logic        x_last;
   logic        y_last;
@@ -58,8 +57,10 @@ module line_reader (
   assign row_last_line = line == 2'd3 || y_next == window_y_end;
 
   // Issue a pixel per credit once the line's tile row is complete
+  // Every shown pixel reads its bank word again, so that no pixel leaves more than the latency budget after
+  // its own bank read. Holding a word for four pixels would put the fourth 21 cycles after the read.
   assign issue = run && credit_ok && (!in_y || buffer_full[parity]);
-  assign read = issue && pixel_in && need_read;
+  assign read = issue && pixel_in;
   assign read_request = read && !word_address[8];
   assign read_bank = {parity, line};
   assign read_address = word_address[7:0];
@@ -77,7 +78,6 @@ module line_reader (
       in_x <= 1'b0;
       lane <= 2'd0;
       word_address <= 9'd0;
-      need_read <= 1'b0;
     end else if (frame_go) begin
       run <= 1'b1;
       x <= 11'd0;
@@ -88,7 +88,6 @@ module line_reader (
       in_x <= window_x0 == 11'd0;
       lane <= crop_lane;
       word_address <= 9'd0;
-      need_read <= 1'b1;
     end else if (issue) begin
       if (x_last) begin
         x <= 11'd0;
@@ -102,18 +101,15 @@ module line_reader (
         in_x <= window_x0 == 11'd0;
         lane <= crop_lane;
         word_address <= 9'd0;
-        need_read <= 1'b1;
-      end else begin
+        end else begin
         x <= x_next;
         in_x <= x_next == window_x0 || (in_x && x_next != window_x_end);
         if (x_next == window_x0) begin
           lane <= crop_lane;
           word_address <= 9'd0;
-          need_read <= 1'b1;
-        end else if (in_x) begin
+            end else if (in_x) begin
           lane <= lane + 2'd1;
           word_address <= word_address + {8'd0, lane == 2'd3};
-          need_read <= lane == 2'd3;
         end
       end
     end

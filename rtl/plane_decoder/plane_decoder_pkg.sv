@@ -6,7 +6,7 @@ package plane_decoder_pkg;
   localparam int LANES = 4;
 
   // Pixel credits, equal to the credit loop length
-  localparam int PIX_CREDITS = 12;
+  localparam int PIX_CREDITS = 9;
 
   // Decode groups of LANES pixels
   localparam int GROUPS_PER_SUBBLOCK = 16 / LANES;
