@@ -284,18 +284,34 @@ uses credits, never a combinational ready.
      - ``PIX_CREDITS``
      - the measured credit loop length, the smallest count that sustains one pixel a cycle
 
-Credits are reset only by ``rst_n``, never by ``frame_start``. Because the
-pixel credit count equals the loop length, each join FIFO holds about one pixel
-in steady state and the latency from bank read to ``pix_data`` is fixed.
-``PIX_CREDITS`` is 12 in both packages until the loop is measured, and is then
-set to the measured length in both.
+Credits are reset only by ``rst_n``, never by ``frame_start``.
+
+The pixel credit loop is 9 cycles long. When the reader spends a credit on a
+pixel in cycle 0, the pixel is in the partition's port register in cycle 4, in
+the top's capture register in cycle 5 and at the head of its join FIFO in
+cycle 6, where it is popped. The returned credit is registered at the top in
+cycle 7 and captured by the partition in cycle 8, and the reader can spend it
+again in cycle 9. ``PIX_CREDITS`` is therefore 9 in both packages, and the
+join FIFOs are 9 entries deep. With 8 credits a plane sends 8 pixels in every
+9 cycles, and the workload falls to 888 pixels per thousand cycles.
+
+Because the credit count equals the loop length, a plane that keeps pace with
+the others has no credit left for pixels beyond those in flight. Its pixels do
+not queue in the join FIFO, and the latency from its bank read to ``pix_data``
+is fixed. A larger count lets a plane that started early keep the extra pixels
+queued for the rest of the frame (21 cycles instead of 18 with 12 credits).
 
 
 Pipeline and latency
 --------------------
 
-The line-bank read to ``pix_data`` latency is at most 20 cycles with
-``pix_ready`` high. It is split as follows.
+The latency from a line-bank read to ``pix_data`` is at most 20 cycles with
+``pix_ready`` high. The reader presents a bank address for every shown pixel,
+so each pixel has a bank read of its own, in the cycle in which the reader
+takes it. Holding a word for its four pixels would read the fourth 21 cycles
+ahead of ``pix_data``. An output pixel needs the pixels of
+all four planes, which leave the join FIFOs together, so its latency is counted
+from the last of the four reads. It is split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +341,26 @@ The line-bank read to ``pix_data`` latency is at most 20 cycles with
 The spare is assigned to no unit, so a stage can still be added at the join
 or in the cascade if layout needs it. The bit-pointer advance is the other
 loop that must close in one cycle (879 ps after the 30 ps setup uncertainty).
+
+The pipeline takes 18 cycles, the total without the spare, and after the first
+line of a frame each plane's own read leads ``pix_data`` by the same 18 cycles.
+The first line is different. Each plane's reader waits until its first tile row
+is decoded, and the planes' first rows are ready at different times, because
+their fetches share the AXI port. The plane that is ready first sends pixels
+while its credits last, and they wait in its join FIFO until the last plane
+catches up. Its own read then leads ``pix_data`` by that wait as well (up to 63
+cycles in the latency check), and no credit count removes it. A plane that
+stalls later in a frame would hold up the others in the same way, and would
+also leave a gap in the output. At the specified rates the workload shows no
+such gap.
+
+The 20-cycle bound therefore applies in two ways, and the latency check tests
+both. It must be met from the last of the four reads for every pixel, and from
+each plane's own read for every pixel after the first line of each frame. The
+check runs the RTL with four raw planes, two frames of 64 x 8 pixels, a
+12-cycle read delay and ``pix_ready`` high. It takes the read cycle of every
+pixel in every plane from the line readers, times each pixel at ``pix_data``
+and prints the first-line figure for information.
 
 The line-bank read stage relies on the SRAM's clock-to-output time. The SRAM
 models have a typical view only, so their SS figures (about 218 ps

@@ -165,18 +165,20 @@ module compositor_latency_tb;
     end
   end
 
-  // Tag the bank reads of every plane
-  // The probes reach into the line reader, because the bench measures from the read itself. The pixel issued
-  // with the read is the first pixel of the word, and it is keyed by frame, line and column.
-  logic [3:0]  read_request;
+  // Tag the reads of every plane
+  // The probes reach into the line reader, because the bench measures from the read itself. A pixel is read in
+  // the cycle in which the reader takes it. The first pixel of a word goes with the bank address, and the others
+  // are taken from the captured word. Every window covers the frame, so each pixel is read, and it is keyed by
+  // frame, line and column.
+  logic [3:0]  read_issue;
   logic [3:0]  frame_go;
   logic [10:0] read_x [4];
   logic [11:0] read_y [4];
 
-  assign read_request[0] = dut.u_plane0.u_line_reader.read_request;
-  assign read_request[1] = dut.u_plane1.u_line_reader.read_request;
-  assign read_request[2] = dut.u_plane2.u_line_reader.read_request;
-  assign read_request[3] = dut.u_plane3.u_line_reader.read_request;
+  assign read_issue[0] = dut.u_plane0.u_line_reader.issue;
+  assign read_issue[1] = dut.u_plane1.u_line_reader.issue;
+  assign read_issue[2] = dut.u_plane2.u_line_reader.issue;
+  assign read_issue[3] = dut.u_plane3.u_line_reader.issue;
   assign frame_go[0] = dut.u_plane0.u_line_reader.frame_go;
   assign frame_go[1] = dut.u_plane1.u_line_reader.frame_go;
   assign frame_go[2] = dut.u_plane2.u_line_reader.frame_go;
@@ -202,23 +204,24 @@ module compositor_latency_tb;
       if (frame_go[p]) begin
         plane_frame[p] = plane_frame[p] + 1;
       end
-      if (read_request[p]) begin
+      if (read_issue[p]) begin
         read_cycle[p][pixel_key(plane_frame[p], int'(read_x[p]), int'(read_y[p]))] = cycle;
       end
     end
   end
 
-  // Time the tagged pixels at the output
-  // A composited pixel is timed from the last of its four bank reads, which is the depth of the pipeline. A
-  // plane that starts its frame early waits in its join FIFO for the others, so its own read leads by that
-  // wait too. Those figures are printed, and the limit applies to the first.
+  // Time every pixel at the output
+  // Two figures are checked against the limit. The pipeline figure runs from the last of a pixel's four reads,
+  // which completes its set. The plane figure runs from each plane's own read and is checked after the first
+  // line of each frame. On a first line a plane whose tile row is ready early waits in its join FIFO for the
+  // others, so that figure is only printed.
   int          output_frame = -1;
   int          output_count = 0;
   int          tagged_pixels = 0;
   int          wrong = 0;
-  int          steady_worst = 0;
   int          pipeline_worst = 0;
-  int          plane_worst [4] = '{0, 0, 0, 0};
+  int          plane_worst = 0;
+  int          first_line_worst [4] = '{0, 0, 0, 0};
   int          key;
   int          top_plane;
   int          x;
@@ -249,8 +252,8 @@ module compositor_latency_tb;
         latest = 0;
         for (int p = 0; p < 4; p++) begin
           cycles = int'(cycle - read_cycle[p][key]);
-          if (cycles > plane_worst[p]) plane_worst[p] = cycles;
-          if (y > 0 && cycles > steady_worst) steady_worst = cycles;
+          if (y == 0 && cycles > first_line_worst[p]) first_line_worst[p] = cycles;
+          if (y > 0 && cycles > plane_worst) plane_worst = cycles;
           if (read_cycle[p][key] > latest) latest = read_cycle[p][key];
         end
         if (int'(cycle - latest) > pipeline_worst) pipeline_worst = int'(cycle - latest);
@@ -342,23 +345,28 @@ module compositor_latency_tb;
     end
   end
 
-  // Report the figure once every pixel has left
+  // Report the figures once every pixel has left
   initial begin
     wait (output_count == FRAMES * WIDTH * HEIGHT || cycle == TIMEOUT_CYCLES);
     repeat (2) @(posedge clk);
     $display("latency: %0d pixels out, %0d tagged by a read in all four planes, %0d wrong", output_count, tagged_pixels, wrong);
-    $display("latency: each plane's own read to output at most %0d %0d %0d %0d cycles, %0d after the first line",
-             plane_worst[0], plane_worst[1], plane_worst[2], plane_worst[3], steady_worst);
     $display("latency: the last of the four reads to output at most %0d cycles", pipeline_worst);
+    $display("latency: each plane's own read to output at most %0d cycles after the first line", plane_worst);
+    $display("latency: on the first line each plane's own read to output at most %0d %0d %0d %0d cycles",
+             first_line_worst[0], first_line_worst[1], first_line_worst[2], first_line_worst[3]);
     $display("FIGURE bank_read_to_output_cycles %0d", pipeline_worst);
+    $display("FIGURE plane_read_to_output_cycles %0d", plane_worst);
     if (output_count != FRAMES * WIDTH * HEIGHT) begin
       $error("latency: FAIL: only %0d of %0d pixels left within %0d cycles", output_count, FRAMES * WIDTH * HEIGHT, TIMEOUT_CYCLES);
-    end else if (tagged_pixels == 0 || wrong != 0) begin
-      $error("latency: FAIL: %0d tagged pixels, %0d wrong pixels", tagged_pixels, wrong);
+    end else if (tagged_pixels != output_count || wrong != 0) begin
+      $error("latency: FAIL: %0d of %0d pixels tagged, %0d wrong pixels", tagged_pixels, output_count, wrong);
     end else if (pipeline_worst > LIMIT) begin
-      $error("latency: FAIL: %0d cycles from the bank reads to the output, limit %0d", pipeline_worst, LIMIT);
+      $error("latency: FAIL: %0d cycles from the last of the four reads to the output, limit %0d", pipeline_worst, LIMIT);
+    end else if (plane_worst > LIMIT) begin
+      $error("latency: FAIL: %0d cycles from a plane's own read to the output after the first line, limit %0d",
+             plane_worst, LIMIT);
     end else begin
-      $display("latency: PASS: %0d cycles at most, limit %0d", pipeline_worst, LIMIT);
+      $display("latency: PASS: %0d and %0d cycles at most, limit %0d", pipeline_worst, plane_worst, LIMIT);
     end
     $finish;
   end
