@@ -55,16 +55,20 @@ endef
 $(foreach block,plane_decoder compositor,$(eval $(call synth_rules,$(block))))
 
 # Layout stages
+# Every stage reads the block's settings, the flow library and the constraints again, so they are
+# inputs of each stamp besides the stage's script and the previous database.
+stage_inputs = flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) $(LAYOUT_SESSION) $(SDC_$(1))
+
 define layout_rules
 $(BUILD)/$(1)/%.odb: export BLOCK_DIR = $(BUILD)/$(1)
 $(BUILD)/$(1)/%.odb: export NETLIST = $(BUILD)/$(1)/synth/$(1).v
 $(BUILD)/$(1)/%.odb: export SDC_FILE = $$(SDC_$(1))
 
-$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/floorplan.sha,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl)))
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/floorplan.sha,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) $(LAYOUT_SESSION)))
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha
 	$$(call layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/1_floorplan.log)
 
-$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/place.sha,$(BUILD)/$(1)/1_floorplan.odb flow/$(1)/place.tcl))
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/place.sha,$(BUILD)/$(1)/1_floorplan.odb flow/$(1)/place.tcl $$(call stage_inputs,$(1))))
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/place.sha
 	$$(call layout,flow/$(1)/place.tcl,$(BUILD)/$(1)/logs/2_place.log)
 
@@ -74,7 +78,34 @@ place-$(1): $(BUILD)/$(1)/2_place.odb
 endef
 $(foreach block,plane_decoder compositor,$(eval $(call layout_rules,$(block))))
 
-# Partition views from the placed partition
+# Layout stages after placement
+define finish_rules
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/cts.sha,$(BUILD)/$(1)/2_place.odb flow/$(1)/cts.tcl $$(call stage_inputs,$(1))))
+$(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
+	$$(call layout,flow/$(1)/cts.tcl,$(BUILD)/$(1)/logs/3_cts.log)
+
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/route.sha,$(BUILD)/$(1)/3_cts.odb flow/$(1)/route.tcl $$(call stage_inputs,$(1))))
+$(BUILD)/$(1)/4_route.odb: $(BUILD)/$(1)/stamps/route.sha
+	$$(call layout,flow/$(1)/route.tcl,$(BUILD)/$(1)/logs/4_route.log)
+
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/eco.sha,$(BUILD)/$(1)/4_route.odb flow/$(1)/eco.tcl $$(call stage_inputs,$(1))))
+$(BUILD)/$(1)/4_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
+	$$(call layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/4_eco.log)
+
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/final.sha,$(BUILD)/$(1)/4_eco.odb flow/$(1)/final.tcl $$(call stage_inputs,$(1))))
+$(BUILD)/$(1)/5_final.odb: $(BUILD)/$(1)/stamps/final.sha
+	$$(call layout,flow/$(1)/final.tcl,$(BUILD)/$(1)/logs/5_final.log)
+$(addprefix $(BUILD)/$(1)/final.,def v sdc spef): $(BUILD)/$(1)/5_final.odb ;
+
+cts-$(1): $(BUILD)/$(1)/3_cts.odb
+route-$(1): $(BUILD)/$(1)/4_route.odb
+eco-$(1): $(BUILD)/$(1)/4_eco.odb
+final-$(1): $(BUILD)/$(1)/5_final.odb
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
+endef
+$(foreach block,plane_decoder compositor,$(eval $(call finish_rules,$(block))))
+
+# Partition views from the routed partition
 # Each corner is written in a session of its own, from the constraints without their driving
 # cells, so that neither the clock port's driver nor another corner's delays enter the model.
 VIEW_CORNERS := ss tt ff
@@ -82,19 +113,106 @@ $(VIEWS)/views.sdc: $(SDC_plane_decoder)
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS)/plane_decoder.lef: $(BUILD)/plane_decoder/2_place.odb flow/plane_decoder/views.tcl $(VIEWS)/views.sdc
+$(eval $(call stamp_rule,$(BUILD)/plane_decoder/stamps/views.sha,$(BUILD)/plane_decoder/5_final.odb $(BUILD)/plane_decoder/final.spef flow/plane_decoder/views.tcl $(VIEWS)/views.sdc $(call stage_inputs,plane_decoder)))
+$(VIEWS)/plane_decoder.lef: $(BUILD)/plane_decoder/stamps/views.sha
 	export BLOCK_DIR=$(BUILD)/plane_decoder SDC_FILE=$(VIEWS)/views.sdc NETLIST=; \
 	for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner; \
 	  $(call layout,flow/plane_decoder/views.tcl,$(BUILD)/plane_decoder/logs/views_$$corner.log); \
 	done
 
-$(VIEWS)/plane_decoder_ss.lib: $(VIEWS)/plane_decoder.lef ;
+$(addprefix $(VIEWS)/plane_decoder_,$(addsuffix .lib,$(VIEW_CORNERS))): $(VIEWS)/plane_decoder.lef ;
 
 views: $(VIEWS)/plane_decoder.lef
 .PHONY: views
 
 $(BUILD)/compositor/1_floorplan.odb: $(VIEWS)/plane_decoder.lef
 
+# Layouts streamed with their cells
+# KLayout reads the DEF with the kit's layer map and fills each cell from the kit's cell layouts,
+# and at the top the partition's own layout. Macros without a layout stay black boxes.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KIT_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+MACRO_LEFS_plane_decoder := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LEFS_compositor := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(VIEWS)/plane_decoder.lef
+BLOCK_GDS_plane_decoder :=
+BLOCK_GDS_compositor := $(BUILD)/plane_decoder/final.gds
+BLACK_BOXES_plane_decoder := fakeram_256x128
+BLACK_BOXES_compositor := fakeregfile_128x64|fakeram_256x128
+
+define gds_rules
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/gds.sha,$(BUILD)/$(1)/final.def scripts/stream_gds.py $$(MACRO_LEFS_$(1)) $$(BLOCK_GDS_$(1))))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.sha
+	$$(PYTHON) scripts/stream_gds.py --def $(BUILD)/$(1)/final.def --tech $$(KLAYOUT_TECH) \
+	  --lef $$(KIT_LEFS) $$(MACRO_LEFS_$(1)) --gds $$(KIT_GDS) $$(BLOCK_GDS_$(1)) \
+	  --allow-empty '$$(BLACK_BOXES_$(1))' --out $$@ 2>&1 | tee $(BUILD)/$(1)/logs/final_gds.log
+
+gds-$(1): $(BUILD)/$(1)/final.gds
+.PHONY: gds-$(1)
+endef
+$(foreach block,plane_decoder compositor,$(eval $(call gds_rules,$(block))))
+
+gds: gds-plane_decoder gds-compositor
+.PHONY: gds
+
+# Pictures of the routed levels
+# The open OpenROAD draws them, without fillers and supply straps.
+PICTURES := $(BUILD)/pictures
+define picture_rules
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/picture.sha,$(BUILD)/$(1)/final.def scripts/layout_picture.tcl $$(MACRO_LEFS_$(1))))
+$(PICTURES)/$(1).png: $(BUILD)/$(1)/stamps/picture.sha
+	mkdir -p $(PICTURES)
+	PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_PNG=$$@ PICTURE_LEFS="$$(MACRO_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
+endef
+$(foreach block,plane_decoder compositor,$(eval $(call picture_rules,$(block))))
+
+pictures: $(PICTURES)/plane_decoder.png $(PICTURES)/compositor.png
+.PHONY: pictures
+
+# Hand-off files of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: gds views
+	rm -rf $(HANDOFF)
+	for block in plane_decoder compositor; do \
+	  mkdir -p $(HANDOFF)/$$block; \
+	  cp $(BUILD)/$$block/final.gds $(HANDOFF)/$$block/$$block.gds; \
+	  cp $(BUILD)/$$block/final.v $(HANDOFF)/$$block/$$block.v; \
+	  cp $(BUILD)/$$block/final.spef $(HANDOFF)/$$block/$$block.spef; \
+	  cp $(BUILD)/$$block/final.sdc $(HANDOFF)/$$block/$${block}_written.sdc; \
+	  cp constraints/$${block}_func.sdc constraints/$${block}_shift.sdc $(HANDOFF)/$$block/; \
+	done
+	cp $(VIEWS)/plane_decoder.lef $(addprefix $(VIEWS)/plane_decoder_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(HANDOFF)/plane_decoder/
+	@echo "handoff: files in $(HANDOFF)"
+.PHONY: handoff
+
+# Sign-off of both levels
+# The partition is judged first, because the top's level check reads its report. Both levels
+# run even if the first fails, then the project's own checks, and the target fails if any did.
+OWN_CHECKS ?=
+SIGNOFF_LEVELS := plane_decoder compositor
+signoff: gds views
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+.PHONY: signoff
+
 all: place-compositor
 .PHONY: all
+
+include tools/checks.mk
+include tools/own_checks.mk
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+.PHONY: ci

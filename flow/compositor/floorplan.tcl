@@ -43,24 +43,44 @@ foreach row [[ord::get_db_block] getRows] {
 
 # Place the return buffer in the middle of the band
 # Two mirrored pairs of register files face their pins across a shared 10 um channel each, so the
-# group is 53.44 um wide. It sits centred under the AXI pins, and its height is on the M4 pin grid.
+# group is about 53.5 um wide. It sits centred under the AXI pins, and its height is on the M4 pin grid.
 set regfiles [macros_of fakeregfile_128x64]
 if {[llength $regfiles] != 4} { error "floorplan: expected 4 return-buffer macros, found [llength $regfiles]" }
 set regfile_width 8.36
 set regfile_height 33.6
 set regfile_channel 10.0
+set regfile_pin_width 0.024
 set group_width [expr {4 * $regfile_width + 2 * $regfile_channel}]
 set group_x [expr {$width / 2 - $group_width / 2}]
 set band_height [expr {$height - $partition_height}]
 set group_y [expr {0.048 * round(($partition_height + ($band_height - $regfile_height) / 2) / 0.048)}]
-set offsets [list \
-  [list 0.0 MY] \
-  [list [expr {$regfile_width + $regfile_channel}] R0] \
-  [list [expr {2 * $regfile_width + $regfile_channel}] MY] \
-  [list [expr {3 * $regfile_width + 2 * $regfile_channel}] R0]]
-foreach regfile $regfiles offset $offsets {
-  lassign $offset dx orientation
-  place_macro -macro_name [$regfile getName] -location [list [expr {$group_x + $dx}] $group_y] -orientation $orientation
+
+# Align the pin columns with the routing tracks
+# A pin column within a few nm of an M5 track draws the router's vias onto the pins, which then
+# break the spacing of the macro's own supply stripes beside them. The inner pair, abutted back to
+# back, moves as one to put its columns 20 and 28 nm from the nearest M5 track. Each outer macro
+# then stands a whole number of 0.144 um periods (four M3 and three M5 pitches) from the inner
+# macro of its orientation, so that it meets every track as that one does.
+set m5_pitch 0.048
+set m5_offset 0.012
+set track_period 0.144
+set inner_x [expr {$group_x + $regfile_width + $regfile_channel}]
+set shift [expr {0.028 - fmod($inner_x + $regfile_pin_width / 2 - $m5_offset, $m5_pitch)}]
+if {$shift > $m5_pitch / 2} { set shift [expr {$shift - $m5_pitch}] }
+if {$shift <= -$m5_pitch / 2} { set shift [expr {$shift + $m5_pitch}] }
+set inner_x [expr {round(($inner_x + $shift) * 1000) / 1000.0}]
+set mirrored_x [expr {$inner_x + $regfile_width}]
+set outer_mirrored_x [expr {$mirrored_x - $track_period * round(($mirrored_x - $group_x) / $track_period)}]
+set outer_x [expr {$inner_x + $track_period * round(($group_x + $group_width - $regfile_width - $inner_x) / $track_period)}]
+set locations [list \
+  [list $outer_mirrored_x MY] \
+  [list $inner_x R0] \
+  [list $mirrored_x MY] \
+  [list $outer_x R0]]
+foreach regfile $regfiles location $locations {
+  lassign $location x orientation
+  set x [expr {round($x * 1000) / 1000.0}]
+  place_macro -macro_name [$regfile getName] -location [list $x $group_y] -orientation $orientation
   $regfile setPlacementStatus FIRM
 }
 

@@ -18,9 +18,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.456 -pitch [expr {4 * $m7_period}] -offset 0.2
 
 # Build the M8 and M9 mesh
-# M9 carries the bumps, one rail every 25 um so that each rail's bumps lie 50 um apart.
+# M9 carries the bumps, one rail every 25 um so that each rail's bumps lie 50 um apart. The straps
+# lie under the bump columns, VDD centred on x = 25 + 50i um and VSS on x = 50 + 50i um.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
 
 # Join the layers
 # Cut pitches on V6 and V8 follow the kit's via spacing rules, which the default arrays break.

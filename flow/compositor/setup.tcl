@@ -1,6 +1,7 @@
 # Compositor settings
 
 foreach library [lsort [glob flow/lib/*.tcl]] { source $library }
+if {[info exists ::env(LAYOUT_SESSION)]} { source $::env(LAYOUT_SESSION) }
 set_thread_count $::env(THREADS)
 
 set block compositor
@@ -22,7 +23,31 @@ set clock_trunk_layers {M6 M7}
 set m7_band_tracks 16
 set m7_period_tracks 48
 
+# Time the tied chain inputs by their clocks
+set tied_chain_inputs [list \
+  clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]} \
+  pclk {scan_in[5]}]
+
 # Keep chains off synchronizer first stages
 set sync_first_stages {*_sync.stage*}
 
 set place_density 0.60
+
+# Clock trees
+# LVT is the flavour of every clock buffer.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 30
+set regfile_clock_stages 2
+
+# Repair after the tree at both corners
+# The register files ask 50 ps of hold, and flat timing across the levels read hold a few ps worse.
+set timing_corners {SS FF}
+set setup_margin 5
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -48,6 +48,14 @@ proc report_stage {name} {
   report_flavour_mix
   report_worst_slack -max
   report_tns
+  report_worst_slack -min
+  report_tns -min
+  if {[llength $::corners] > 1} {
+    foreach corner [string tolower $::corners] {
+      puts "timing at $corner"
+      report_check_types -scenes $corner -max_delay -min_delay -digits 1
+    }
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
     > [file join $folder $name.paths.rpt]

@@ -1,10 +1,26 @@
 # Session set-up
 
+# Read the constraints with the scan enable and chain inputs free
+# The functional constraints hold scan_en at 0, which hides its buffer tree's slew from repair.
+# Layout sessions lift that case, so that repair sees the tree and shift paths get hold repair.
+# Chain inputs that the functional constraints tie get the shift mode's delay of 0 from the mean
+# arrival of their clock, so that their ports get buffers and their hold is repaired.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  set enable [get_ports -quiet scan_en]
+  if {[llength $enable]} { unset_case_analysis $enable }
+  foreach {clock names} $::tied_chain_inputs {
+    set inputs [get_ports $names]
+    unset_case_analysis $inputs
+    set_input_delay {*}[at_mean_arrival $clock] 0 $inputs
+  }
+}
+
 # Apply constraints, wire values and padding
 # Placement padding and routing layers live in the session, not the database, so every stage
 # applies them again.
 proc apply_session_settings {} {
-  read_sdc $::sdc_file
+  read_constraints
   set_kit_wire_rc
   set_layout_dont_use
   pad_dense_cells

@@ -25,6 +25,11 @@ if {[llength $banks] != 8} { error "floorplan: expected 8 line banks, found [lle
 set bank_width 16.72
 set bank_height 84.0
 set channel 12.0
+
+# Keep the stacked banks apart
+# A bank's lowest pin lies 48 nm above its edge, too near the obstruction of a bank abutting below
+# for the router to reach it. A gap of ten M4 tracks keeps the pins on their tracks.
+set bank_gap 0.48
 set columns [list \
   [list 0.0 MY] \
   [list [expr {$bank_width + $channel}] MY] \
@@ -33,7 +38,7 @@ set columns [list \
 set slot 0
 foreach column $columns {
   lassign $column x orientation
-  foreach y [list 0.0 $bank_height] {
+  foreach y [list 0.0 [expr {$bank_height + $bank_gap}]] {
     set bank [lindex $banks $slot]
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
     incr slot
@@ -44,7 +49,7 @@ foreach bank $banks { $bank setPlacementStatus FIRM }
 # Limit cell density in the pin channels
 # Each channel takes the pins of two banks, 534 signals, and half its area stays free for them.
 # The blockage stops short of the row ends, where the end caps stand.
-set channel_top [expr {2 * $bank_height}]
+set channel_top [expr {2 * $bank_height + $bank_gap}]
 set inset 2.0
 foreach x [list $bank_width [expr {$width - $bank_width - $channel}]] {
   create_blockage -max_density 50 \

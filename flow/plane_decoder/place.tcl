@@ -20,6 +20,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 stitch_scan_chains $walks $chain_inputs $chain_outputs
 save_stage [file join $block_dir 2_2_scan_stitch.odb]
 
+# Buffer the ports
+# Sign-off asks for a buffer between every switching port and the logic behind it.
+buffer_ports
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
@@ -30,6 +34,10 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# Connect the supplies of the scan flops and repair buffers, then stop on a broken design
+global_connect
+check_stage_integrity
 
 estimate_parasitics -placement
 report_stage 2_place

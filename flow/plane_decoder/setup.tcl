@@ -1,6 +1,7 @@
 # Plane decoder settings
 
 foreach library [lsort [glob flow/lib/*.tcl]] { source $library }
+if {[info exists ::env(LAYOUT_SESSION)]} { source $::env(LAYOUT_SESSION) }
 set_thread_count $::env(THREADS)
 
 set block plane_decoder
@@ -16,4 +17,24 @@ set signal_layers M2-M6
 set clock_trunk_layers {M5 M6}
 
 set scan_chains 4
+set tied_chain_inputs {}
 set place_density 0.60
+
+# Clock tree
+# LVT is the flavour of every clock buffer.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 30
+set bank_clock_stages 2
+
+# Repair after the tree at both corners
+# The banks ask 50 ps of hold, and flat timing across the levels read block hold a few ps worse.
+set timing_corners {SS FF}
+set setup_margin 5
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

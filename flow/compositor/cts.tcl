@@ -1,0 +1,38 @@
+# Compositor clock trees
+
+source flow/compositor/setup.tcl
+set corners $timing_corners
+open_stage [file join $block_dir 2_place.odb]
+
+# Take the return buffer off the core clock
+# The tree builder puts macros on a tree of their own, ahead of the flops. The register files
+# are joined to the register tree once it is built.
+set regfile_clock_pins [detach_clock_pins clk [macros_of fakeregfile_128x64]]
+
+# Build the core and APB trees
+# The partitions stay on the core tree. Their timing views give the latency from their clock pin
+# to their registers, and the tree balances the top's registers against it.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_buffer $clock_leaf_buffer {*}[tree_skew_options $clock_max_skew]
+clock_pins_beside_leaves clk $regfile_clock_pins $clock_leaf_buffer $regfile_clock_stages
+detailed_placement
+
+# Time against the built trees
+# The port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_cts
+report_clock_tree clk
+report_clock_tree pclk
+save_stage [file join $block_dir 3_cts.odb]
