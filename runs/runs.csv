@@ -1,0 +1,17 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+plane_decoder_bank_clocks_leaf,2026-12-20,8388014,plane_decoder,cts,44.7,0,10.0,,,4818,banks on the nearest leaf net: bank 289 ps late at SS; 1417 hold buffers
+plane_decoder_bank_clocks_stage1,2026-12-20,8388014,plane_decoder,cts,51.6,0,10.0,,,4772,own buffer per bank fed above its leaf buffer: bank 236 ps; 1007 hold buffers
+plane_decoder_bank_clocks_stage2,2026-12-20,8388014,plane_decoder,cts,36.0,0,10.0,,,4765,own buffer per bank fed two stages above the leaves: bank 165 ps; 944 hold buffers
+plane_decoder_bank_gap_abutted,2026-12-20,8388014,plane_decoder,route,65.3,0,10.1,0,4,4800,stacked banks abutting: 4 M4 spacing markers at y = 84.00 um (slack on global routes)
+plane_decoder_bank_gap,2026-12-20,349befa,plane_decoder,route,76.6,0,6.1,0,0,4772,banks 0.48 um apart: route clean (slack on extracted wires)
+plane_decoder_electrical_1,2026-12-20,349befa,plane_decoder,signoff timing,74.7,0,12.1,0,0,4864,sign-off: scan_en slew 0.365 ns at 11 SE pins and 8 ports without a buffer
+plane_decoder_electrical_3,2026-12-20,3ae5829,plane_decoder,signoff timing,87.2,0,5.1,0,0,4783,port buffers and scan_en free in layout sessions: slack electrical clocks pass
+compositor_partition_pins,2026-12-20,3ae5829,compositor,route,29.8,0,10.0,0,3119,5022,partition abstract obstructions 23 nm past the outline cover the pins (slack on global routes)
+compositor_partition_pins_clipped,2026-12-20,3ae5829,compositor,route,83.2,0,10.0,0,328,5087,obstructions clipped; markers left at the g_macro[3] pin column
+compositor_regfile_tracks_midway,2026-12-20,3ae5829,compositor,route,63.0,0,10.0,0,6,5008,pin columns midway between M5 tracks; inner pair 8 nm apart
+compositor_regfile_tracks_pair,2026-12-20,3ae5829,compositor,route,96.5,0,10.0,0,6,5098,inner pair moved as one; two g_macro[3] pins short to its M4 supply stripe
+compositor_regfile_tracks,2026-12-20,3ae5829,compositor,route,104.7,0,9.2,0,0,5174,outer macros on the inner pair's track period: route clean (slack on extracted wires)
+compositor_chain_inputs_tied,2026-12-20,3ae5829,compositor,signoff timing,108.4,0,-8.7,0,0,5174,sign-off: scan_in[0-3] without port buffers; shift hold -8.7 ps at FF into u_plane0
+compositor_chain_inputs,2026-12-20,cf53a3d,compositor,signoff timing,45.1,0,8.9,0,0,5080,chain inputs timed as in shift in layout sessions: slack electrical clocks pass
+plane_decoder_signoff_1,2026-12-20,3ae5829,plane_decoder,signoff,87.2,0,5.1,0,0,4783,whole run: every check passed but record (no row in runs/signoff.csv)
+plane_decoder_signoff_2,2026-12-20,cf53a3d,plane_decoder,signoff,77.1,0,7.4,0,0,4782,whole run with --record: SIGNOFF PASS; IR drop 0.46%
