@@ -75,13 +75,4 @@ module bank_scheduler (
     end
   end
 
-  // Check that a bank is never read and written in one cycle
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((write_select & read_select) == 8'd0);
-      assert (!(row_start && !buffer_free[row_start_buffer]));
-      assert (!(row_release && !buffer_full[row_release_buffer]));
-    end
-  end
-
 endmodule

@@ -67,11 +67,4 @@ module feed_fifo
   assign head_data = entry_data[read_pointer];
   assign head_last = entry_last[read_pointer];
 
-  // Check that the top never overfills the FIFO
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(valid_q && count == 4'(FEED_ENTRIES) && !pop));
-    end
-  end
-
 endmodule

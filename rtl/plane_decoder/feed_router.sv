@@ -77,11 +77,4 @@ module feed_router
     end
   end
 
-  // Check that data never arrives without a request
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(head_valid && order_count == 5'd0));
-    end
-  end
-
 endmodule

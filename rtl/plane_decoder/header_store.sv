@@ -70,13 +70,4 @@ module header_store
   assign decode_bases = bases[decode_pointer[3:0]];
   assign decode_widths = widths[decode_pointer[3:0]];
 
-  // Check that the store never refuses a header beat
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(write_low && (write_pointer - decode_pointer) == 5'd16));
-      assert (!(parse_take && !parse_available));
-      assert (!(decode_take && !decode_available));
-    end
-  end
-
 endmodule

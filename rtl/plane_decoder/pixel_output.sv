@@ -51,11 +51,4 @@ module pixel_output
     pix_data <= pixel_data;
   end
 
-  // Check that the top never returns more credits than it was given
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(credits == PIX_CREDIT_BITS'(PIX_CREDITS) && credit_q && !issue));
-    end
-  end
-
 endmodule

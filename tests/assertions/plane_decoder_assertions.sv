@@ -1,0 +1,109 @@
+// Plane decoder assertions
+
+// These checks are bound into every partition by the project's own assertion
+// run. They stay out of the RTL because the sign-off gate simulation starts the
+// partitions from random states, where an assertion would fire before reset.
+
+// Check that a bank is never read and written in one cycle
+module bank_scheduler_assertions (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [7:0] write_select,
+  input logic [7:0] read_select,
+  input logic       row_start,
+  input logic       row_start_buffer,
+  input logic [1:0] buffer_free,
+  input logic       row_release,
+  input logic       row_release_buffer,
+  input logic [1:0] buffer_full
+);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((write_select & read_select) == 8'd0);
+      assert (!(row_start && !buffer_free[row_start_buffer]));
+      assert (!(row_release && !buffer_full[row_release_buffer]));
+    end
+  end
+
+endmodule
+
+// Check that the top never overfills the feed FIFO
+module feed_fifo_assertions (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       valid_q,
+  input logic [3:0] count,
+  input logic       pop
+);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(valid_q && count == 4'd8 && !pop));
+    end
+  end
+
+endmodule
+
+// Check that data never arrives without a request
+module feed_router_assertions (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       head_valid,
+  input logic [4:0] order_count
+);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(head_valid && order_count == 5'd0));
+    end
+  end
+
+endmodule
+
+// Check that the header store never refuses a header beat
+module header_store_assertions (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       write_low,
+  input logic [4:0] write_pointer,
+  input logic [4:0] decode_pointer,
+  input logic       parse_take,
+  input logic       parse_available,
+  input logic       decode_take,
+  input logic       decode_available
+);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_low && (write_pointer - decode_pointer) == 5'd16));
+      assert (!(parse_take && !parse_available));
+      assert (!(decode_take && !decode_available));
+    end
+  end
+
+endmodule
+
+// Check that the top never returns more pixel credits than it was given
+module pixel_output_assertions (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [3:0] credits,
+  input logic       credit_q,
+  input logic       issue
+);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(credits == 4'(plane_decoder_pkg::PIX_CREDITS) && credit_q && !issue));
+    end
+  end
+
+endmodule
+
+// Bind the checks into every partition
+bind bank_scheduler bank_scheduler_assertions u_bank_scheduler_assertions (.*);
+bind feed_fifo feed_fifo_assertions u_feed_fifo_assertions (.*);
+bind feed_router feed_router_assertions u_feed_router_assertions (.*);
+bind header_store header_store_assertions u_header_store_assertions (.*);
+bind pixel_output pixel_output_assertions u_pixel_output_assertions (.*);
