@@ -6,11 +6,11 @@ set settings_file $::env(FLOORPLAN_SETTINGS)
 set kit $::env(PLATFORM_DIR)
 
 # Targets of each block
-# The outline is the plan's and may move by the tolerance until it is frozen. Utilization is held
+# The outline is the frozen one (2,834 sites by 752 rows), with a tolerance of a few rows. Utilization is held
 # to the limit at placement and only reported against the target, since the clock tree and repair
 # still add cells. The keep-out is the row cut around each bank that leaves room for its end caps.
 set targets [dict create plane_decoder {
-  width 150.0 height 194.0 outline_tolerance 0.05
+  width 153.036 height 203.04 outline_tolerance 0.01
   utilization_target 52.0 utilization_limit 60.0
   bank_master fakeram_256x128 bank_count 8
   keepout_x 1.0 keepout_y 0.5 min_channel 10.0

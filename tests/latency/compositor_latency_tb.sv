@@ -167,8 +167,8 @@ module compositor_latency_tb;
 
   // Tag the reads of every plane
   // The probes reach into the line reader, because the bench measures from the read itself. A pixel is read in
-  // the cycle in which the reader takes it. The first pixel of a word goes with the bank address, and the others
-  // are taken from the captured word. Every window covers the frame, so each pixel is read, and it is keyed by
+  // the cycle in which the reader takes it, which is also the cycle of its own bank address, because the reader
+  // reads the bank for every shown pixel. Every window covers the frame, so each pixel is read, and it is keyed by
   // frame, line and column.
   logic [3:0]  read_issue;
   logic [3:0]  frame_go;
