@@ -105,7 +105,7 @@ endef
 OWN_CHECKS := clock-trunks-plane_decoder clock-trunks-compositor reserved-m7 \
 	flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff \
 	slvt-share-plane_decoder slvt-share-compositor channel-width latency \
-	scan-shift-plane_decoder scan-shift-compositor
+	scan-shift-plane_decoder scan-shift-compositor assertions bench-second-simulator
 
 define block_check_rules
 clock-trunks-$(1):
@@ -150,6 +150,46 @@ scan-shift-compositor: $(CELL_MODELS)/cells.f
 	$(call scan_sim,$(OWN)/scan/compositor,compositor_scan_tb,$$(( $(call scan_flops,$(FINAL_V_compositor)) + $(words $(PARTITIONS)) * $(call scan_flops,$(FINAL_V_plane_decoder)) )),$(OWN)/scan/compositor/sim.log)
 	grep -q 'scan: PASS' $(OWN)/scan/compositor/sim.log
 
+# Bench with the partition assertions bound in, and the bench in the second simulator
+BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/compositor.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_MODELS := tb/macros/icg_cell.sv
+ASSERTION_CHECKER := tests/assertions/plane_decoder_assertions.sv
+BENCH_PERIOD := +period_ns=0.909
+
+# Build the bench with the checker: folder, RTL and bench sources
+assertions_build = mkdir -p $(1) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--top-module compositor_tb -j $(OWN_THREADS) -Mdir $(1)/obj $(2) $(BENCH_MODELS) $(ASSERTION_CHECKER) > $(1)/build.log 2>&1
+
+# Run every bench run: simulator command, folder; each log must end in BENCH PASS
+define bench_runs
+	@passed=0; failed=0; run=0; \
+	while read -r arguments; do \
+	  [ -z "$$arguments" ] && continue; run=$$((run + 1)); \
+	  echo "bench run $$run: $$arguments"; \
+	  $(1) $$arguments $(BENCH_PERIOD) > $(2)/run$$run.log 2>&1 || true; \
+	  if tail -n 20 $(2)/run$$run.log | grep -q '^BENCH PASS' && ! grep -q -E 'Assertion failed|BENCH FAIL|%Error' $(2)/run$$run.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "bench run $$run failed:"; grep -m 3 -E 'Assertion failed|BENCH FAIL|%Error|ERROR' $(2)/run$$run.log | sed 's/^/    /'; \
+	  fi; \
+	done < tb/plusargs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+endef
+
+assertions:
+	rm -rf $(OWN)/assertions
+	$(call assertions_build,$(OWN)/assertions,$(BENCH_SOURCES))
+	$(call bench_runs,$(OWN)/assertions/obj/Vcompositor_tb,$(OWN)/assertions)
+
+bench-second-simulator:
+	rm -rf $(OWN)/poppy
+	mkdir -p $(OWN)/poppy
+	printf '%s\n' $(BENCH_SOURCES) $(BENCH_MODELS) > $(OWN)/poppy/sources.f
+	$(call bench_runs,$(POPPY) sim -f $(OWN)/poppy/sources.f --top compositor_tb --timescale 1ns/1ps --threads $(OWN_THREADS),$(OWN)/poppy)
+
+.PHONY: assertions bench-second-simulator
+
 # Run every check and count the results
 # Each check runs to its end even when an earlier one has failed, and its log stays in build/own_checks/logs.
 own-checks:
@@ -175,7 +215,7 @@ own-checks:
 # Each check is fed a damaged copy of one input under build/own_checks/negative and must fail with its own
 # message. A crash or a missing file does not count as seen failing.
 NEGATIVE := $(OWN)/negative
-OWN_NEGATIVES := clock-trunks reserved-m7 flat-timing slvt-share channel-width latency scan-shift
+OWN_NEGATIVES := clock-trunks reserved-m7 flat-timing slvt-share channel-width latency scan-shift assertions
 
 # Expect a failure with a message: command, log, message
 expect_failure = if ( $(1) ) > $(2) 2>&1; then echo "negative: the check passed on a damaged input"; exit 1; fi; \
@@ -230,6 +270,15 @@ negative-scan-shift: $(CELL_MODELS)/cells.f
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(FINAL_V_plane_decoder) > $(NEGATIVE)/scan/final.v
 	$(call scan_sources,$(NEGATIVE)/scan,$(NEGATIVE)/scan/final.v,tests/scan/plane_decoder_scan_tb.sv)
 	$(call expect_failure,$(call scan_sim,$(NEGATIVE)/scan,plane_decoder_scan_tb,$(call scan_flops,$(NEGATIVE)/scan/final.v),$(NEGATIVE)/scan/sim.log) && grep -q 'scan: PASS' $(NEGATIVE)/scan/sim.log,$(NEGATIVE)/scan/run.log,'scan: FAIL')
+
+# Let the header requester reserve four entries more than the store holds
+negative-assertions:
+	rm -rf $(NEGATIVE)/assertions
+	mkdir -p $(NEGATIVE)/assertions
+	cp -r rtl $(NEGATIVE)/assertions/
+	patch -s -d $(NEGATIVE)/assertions -p1 < tests/assertions/header_overbooking.patch
+	$(call expect_failure,$(call assertions_build,$(NEGATIVE)/assertions,$(patsubst rtl/%,$(NEGATIVE)/assertions/rtl/%,$(BENCH_SOURCES))) && \
+	  $(NEGATIVE)/assertions/obj/Vcompositor_tb +test=workload $(BENCH_PERIOD),$(NEGATIVE)/assertions/run.log,'Assertion failed')
 
 # Run every negative run and count those seen failing
 own-checks-negative:
