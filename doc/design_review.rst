@@ -4,9 +4,15 @@ Sagebrush-LM design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R12 are the
 findings of that review. Rows S1 to S4 are the findings of the second review,
-made after the architecture changed. Every fix is part of the specification.
-Bench runs are named by their ``test=`` plusarg. A cell marked "planned" names
-a run that is not yet listed with the bench's plusargs or has not yet passed.
+made after the architecture changed. Rows T1 to T6 are design faults that the
+project's own tests found later. Every fix is part of the specification.
+
+Bench runs are named by their ``test=`` plusarg. All twelve bench runs pass in
+both simulators. The other checks named below are the project's own checks
+(latency, scan shift, flat timing, clock trunks, reserved M7, SLVT share,
+channel width), the four-state reset test, the floorplan check, the partition
+assertion checker, which is bound into every partition while the bench runs,
+and the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -21,79 +27,109 @@ a run that is not yet listed with the bench's plusargs or has not yet passed.
      - A tile whose ``sum(w)`` is not a multiple of 4 (widths 1, 0, 0, 0 give 64 bits) ends inside a beat. Fetching ``floor(sum(w) / 4)`` beats hangs the unpacker, and fetching one beat leaves the pointer at bit 64, so the next tile is decoded from padding.
      - High, hang or wrong plane in ordinary content
      - Payload padded to whole beats and ``ceil(sum(w) / 4)`` beats fetched. The pointer moves to the next beat boundary at the tile end inside the one-cycle loop. Bit buffer cleared at ``frame_start``.
-     - ``test=tiles`` (every width in every sub-block, sums 1, 2, 3, 5 and 31), planned. Placed timing of the pointer loop.
+     - ``test=tiles`` (every width in every sub-block, sums 1, 2, 3, 5 and 31). The partition's sign-off timing, which includes the pointer loop.
    * - R2
      - A header burst enters the shared in-order return path while the header store is full, so the payload behind it waits and the plane deadlocks. Waiting for an empty store costs two round trips per group.
      - High, deadlock
      - Header bursts of up to 4 beats, requested only when the store has room for the whole burst, counting headers in flight.
-     - ``test=workload`` and ``test=latency200`` (raw planes, 1,024-pixel lines), planned. Assertion that the store never refuses a header beat.
+     - ``test=workload`` and ``test=latency200`` (raw planes, 1,024-pixel lines). The assertion checker's header store check, which fails if the store refuses a header beat.
    * - R3
      - A 1440-wide layer shown by one half. Raster numbering over a 720-wide plane reads the left half from tile row 1 on, and a plane that crosses the split inside a tile cannot start there.
      - High, wrong pixels in the normal split-panel case
      - Per-plane tile stride, first tile column and a crop of 0 to 15 pixels, with index ``row * stride + first_column + column``.
-     - ``test=split`` (left and right halves) and ``test=windows`` (crops 0, 1, 12 and 15), planned
+     - ``test=split`` (left and right halves) and ``test=windows`` (crops 0, 1, 12 and 15)
    * - R4
      - Return-buffer entries are held from grant until sent, not only for the read latency, and without a feed buffer the last beat also waits on decode. At 200 cycles one raw plane fell to 0.121 to 0.128 beats a cycle against 0.1406 needed.
      - High, rate below 1,000 pixels per thousand cycles
      - Headers fetched ahead (R2), a four-beat feed FIFO in the partition that takes the feed at full rate, and full rate specified up to 180 cycles of read latency, recomputed with whole-burst reservations. The 200-cycle case is measured and reported.
-     - ``test=workload`` at 180 cycles must report 1,000 pixels per thousand cycles, ``test=latency200`` reports its figure, planned
+     - ``test=workload`` at 180 cycles (1,000 pixels per thousand cycles) and ``test=latency200`` (969)
    * - R5
      - ``LANES`` chosen by cell count alone can be 3 (one cycle's pixels span two widths and two bank words, so ``4 * w * LANES`` is wrong) or 1 (decode at exactly the output rate, so the output stalls at each tile-row change).
      - High, cannot be built at 3, rate lost at 1
      - Only 2 and 4 are built, and the one nearer 26,000 cells is chosen.
-     - Synthesis cell counts at 2 and 4 in the run table. ``test=lines`` and ``test=random`` at the chosen value, with tile-row changes at many line lengths, planned.
+     - The first synthesis at 2 and at 4, which chose 4. ``test=lines`` and ``test=random`` at ``LANES = 4``, with tile-row changes at many line lengths.
    * - R6
      - After ``presetn`` alone the APB side's expected read toggle is reset while the core's is not, so every later read returns the previous read's data with OKAY. The access just after ``rst_n`` ended had two stated outcomes (error and hold).
      - High, wrong register data
      - A tag carried through the crossing, completion only on a matching tag, and the expected tag taken from the synchronized response after either reset. A core access while core-ready is low fails with ``apb_pslverr``, and only ``presetn`` and a pending core response hold ``apb_pready`` low.
-     - ``test=apb_reset`` and ``test=core_reset`` (each reset alone in mid-traffic, an access in the first cycle after each reset), ``test=registers`` (read after read), planned
+     - ``test=apb_reset`` and ``test=core_reset`` (each reset alone in mid-traffic, an access in the first cycle after each reset), ``test=registers`` (read after read)
    * - R7
      - Frame N runs. Software writes base X, ``CTRL.START``, then base Y meant for frame N+2. All reach the pending set before the copy, so X is never shown. A second ``START`` had no defined outcome.
      - High, wrong frames in back-to-back use
      - ``STATUS.ARMED`` set by ``START`` and cleared by the copy. Pending writes and ``START`` while armed fail with ``apb_pslverr`` and have no effect.
-     - ``test=registers`` (back-to-back frames, writes before and after ``START``, second ``START``), planned
+     - ``test=registers`` (back-to-back frames, writes before and after ``START``, second ``START``)
    * - R8
      - A header beat with SLVERR and all-ones data gives widths of 15 and a 15-beat payload burst that overruns the next tile's slot and can cross 4 KB. An unaligned ``payload_base`` lets an 8-beat burst cross 4 KB. RRESP was dropped.
      - High, AXI protocol violation
      - Errored beats stored as zeros with a sticky per-plane error bit and interrupt. Widths above 8 decoded as 8 and flagged. Low address bits of both bases read as zero, and addresses wrap modulo 2^40.
-     - ``test=errors`` (SLVERR and DECERR on header and payload beats, all-ones and wide headers), planned. The bench's AXI checks (4 KB, ARLEN, RREADY) in every run.
+     - ``test=errors`` (SLVERR, DECERR and EXOKAY on header and payload beats, all-ones and wide headers, a short burst on each plane). The bench's AXI checks (4 KB, ARLEN, RREADY) in every run.
    * - R9
      - ``rst_n`` low for one cycle let the top leave reset three cycles before the partitions and capture a stale ``req_valid``. A reset pulse shorter than one ``pclk`` period let the ``clk`` side of the crossing leave reset against a stale write pointer and replay old writes.
      - High, hang or corrupted configuration
      - The top and the partitions leave reset in the same cycle (equal pipeline depth). The crossing's ``pclk`` side leaves reset first and the ``clk`` side only after that release is synchronized back.
-     - ``test=core_reset`` (one-cycle and 3 ns pulses) and ``test=apb_reset`` (3 ns pulse), planned. Four-state simulation with no unknown control output after reset.
+     - ``test=core_reset`` (one-cycle and 3 ns pulses) and ``test=apb_reset`` (3 ns pulse). The four-state reset test, which fails on any unknown control output after reset.
    * - R10
      - The four return-buffer macros side by side put 630 of 840 pins against a neighbour, with M1 to M4 blocked over each macro. Stacked, they are 134 um tall, more than the 60 um band.
      - High, cannot route
-     - Two mirrored pairs whose pin edges face a shared channel of about 10 um, 54 um wide in all.
-     - Floorplan check in CI (macro orientation, channel width). Global route of the top with no overflow.
+     - Two mirrored pairs whose pin edges face a shared channel of 10.064 um, 53.6 um wide in all.
+     - The top's detailed route with no marker, and the routing check of the top's sign-off run. The floorplan check covers the bank channels of the partition only.
    * - R11
      - With 600 ps of insertion delay, 909 - 400 - 30 ps leaves 479 ps, so the tree seemed to allow at most about 332 ps at the AXI port registers.
      - None as written. Port budgets count from the mean clock arrival at the port registers, which integration balances.
      - The specification states the convention and keeps each interface's registers within about 30 ps of their mean arrival on one branch.
-     - Sign-off port budgets and port-register skew at both corners. The skew and insertion report across the hierarchy.
+     - Sign-off port budgets and port-register skew at both corners. Flat timing, which measures skew and insertion delay across both levels at SS and FF.
    * - R12
      - The SRAM timing at SS (218 ps clock-to-output, 50 ps setup) comes from a typical-only view.
      - Medium, figures are estimates
      - Marked as estimates and derated by 10% in sign-off.
-     - The documents mark SRAM-dependent figures. Sign-off's derate on typical-only views.
+     - The documents mark SRAM-dependent figures. The 10% derate in the constraints of both levels.
    * - S1
      - A plane whose crop is not a multiple of 4, shown on a 1,024-pixel line, spans 257 bank words and overflows its line banks.
      - High, wrong pixels at the line start
-     - Only words that hold shown pixels are written, the bank address wraps, and the 257th word is kept in a 128-bit overflow register beside each bank.
-     - ``test=lines`` (cropped 1,024-pixel lines), planned. Assertion that no bank is read and written in one cycle.
+     - Only words that hold shown pixels are written, the bank address wraps, and the 257th word, which holds at most three shown pixels, is kept in a 96-bit overflow register for each bank.
+     - ``test=lines`` (cropped 1,024-pixel lines, raw pixels in the 257th word over three tile rows). The assertion checker's bank check, which fails if a bank is read and written in one cycle.
    * - S2
      - Asserting ``presetn`` could replay an old register write in the core, because the ``clk``-side pointer flip-flops saw an unsynchronized reset.
      - High, corrupted configuration
      - The reset request is synchronized into ``clk``. The ``clk`` side blocks reads first, and the ``pclk`` write pointer is cleared only after ``clk`` has acknowledged.
-     - ``test=apb_reset`` (``presetn`` pulses with a write in flight, no replay afterwards), planned
+     - ``test=apb_reset`` (``presetn`` pulses with a write in flight, no replay afterwards)
    * - S3
      - A register write just after ``CTRL.START`` was refused by the core but reported as successful.
      - High, silent loss of configuration
      - Writes return a tagged response with an error bit as reads do, and ``apb_pready`` stays low until it arrives.
-     - ``test=registers`` (writes after ``START`` during a frame fail with ``apb_pslverr``), planned
+     - ``test=registers`` (writes after ``START`` during a frame fail with ``apb_pslverr``)
    * - S4
      - With an 8-entry header store, raw planes reached only about 85% of full rate at 180 cycles of read latency.
      - High, rate below 1,000 pixels per thousand cycles
      - A 16-entry header store, with the full-rate latency recomputed.
-     - ``test=workload`` at 180 cycles, planned
+     - ``test=workload`` at 180 cycles
+   * - T1
+     - A write accepted in the first ``pclk`` cycles after a short ``rst_n`` pulse entered the request FIFO after the reset request had reached ``pclk``. It was cleared unread and still completed with OKAY, because the response tag's reset value matched the tag sent.
+     - High, silent loss of configuration
+     - Core-ready on the ``pclk`` side of the crossing also requires the synchronized reset request to be absent. An access still waiting when the crossing enters reset ends with ``apb_pslverr``.
+     - ``test=core_reset`` (``rst_n`` and ``presetn`` pulses at eight places in the ``pclk`` period, each followed at once by a write)
+   * - T2
+     - With a 64-cycle batching timer an interrupt event reached ``IRQ_STATUS`` up to 8.7 ``pclk`` cycles after it, over the interface's bound of 8.
+     - Medium, interface bound missed
+     - The events are batched every 32 ``clk`` cycles, which gives about 6.1 ``pclk`` cycles.
+     - ``test=registers`` (``FRAME_DONE``) and ``test=errors`` (RRESP errors), each timing ``apb_irq`` over 48 event phases
+   * - T3
+     - With 12 pixel credits a plane that started early kept 3 pixels queued in its join FIFO for the whole frame, 21 cycles from its read to ``pix_data``.
+     - Medium, latency bound missed
+     - 9 credits, equal to the measured credit loop.
+     - Latency check
+   * - T4
+     - Holding a bank word for its four pixels put the fourth pixel 21 cycles after the word's read.
+     - Medium, latency bound missed
+     - Every shown pixel reads its own bank word.
+     - Latency check
+   * - T5
+     - The partitions' assertions fired from random start states in the top's gate simulation, before reset had acted.
+     - Medium, sign-off gate simulation failed
+     - The assertions moved out of the RTL into a checker that the project's own assertion run binds into every partition.
+     - The partition assertion checker with the bench, and the sign-off gate simulation
+   * - T6
+     - Shift mode timed the reset pins against the crossing's one-period bound, so flat shift setup failed on paths that the tester never exercises.
+     - Low, false timing failure
+     - The tester holds both reset pins inactive while the chains shift, and the shift constraints set them constant by case analysis.
+     - Flat timing and the sign-off timing in shift mode

@@ -36,7 +36,7 @@ The block's tree keeps skew within 100 ps and insertion delay within 600 ps
 from the ``clk`` pin. The port budgets (400 ps on AXI, 360 ps on the pixel
 stream, 4.5 ns on APB) count from the mean clock arrival at the block's port
 registers. You balance the other side of each interface against that arrival,
-which the Liberty views give as the clock pin's latency. Each interface's port
+which timing of the hand-off netlist with its SPEF gives. Each interface's port
 registers lie within about 30 ps of their mean arrival.
 
 
@@ -55,8 +55,11 @@ them through synchronizers of its own. Pulses of one ``clk`` cycle and of
 * After releasing either reset, software reads ``STATUS`` until it completes
   without ``apb_pslverr`` before it programs the core registers.
 
-In ``test_mode`` the internal resets follow the reset pins directly, so the
-tester controls them.
+In ``test_mode`` the internal resets follow the reset pins directly, without
+the synchronizers and reset pipelines, so the tester controls them. The tester
+must hold ``rst_n`` and ``presetn`` inactive (high) while the scan chains
+shift. The shift-mode constraints set both pins constant, so a reset that
+changes during shift is not covered by the block's timing.
 
 
 AXI read port
@@ -131,7 +134,7 @@ Test
    * - ``scan_en``
      - 1 during shift. It also enables the clock gates.
    * - ``test_mode``
-     - 1 in every test mode. The reset synchronizers then pass the reset pins through.
+     - 1 in every test mode. The reset pins then drive the internal resets directly.
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
      - six chains, listed below
 
@@ -143,7 +146,7 @@ Test
      - Path
    * - 0 to 3
      - ``clk``
-     - chain ``j`` of ``u_plane0``, ``u_plane1``, ``u_plane2`` and ``u_plane3`` in that order
+     - from ``scan_in[j]`` through chain ``j`` of ``u_plane0``, ``u_plane1``, ``u_plane2`` and ``u_plane3`` in that order to ``scan_out[j]``
    * - 4
      - ``clk``
      - the top's own ``clk`` flops
@@ -151,18 +154,23 @@ Test
      - ``pclk``
      - the top's ``pclk`` flops
 
+Each partition has four chains of its own ``clk`` flops, which the top joins
+in series, so chains 0 to 3 pass through all four partitions. Chains 4 and 5
+hold the top's own flops. The chains are stitched by location after placement,
+and the placement log gives each chain's length.
+
 The timing modes are functional and scan shift. In shift both clocks run at
-100 MHz with ``scan_en`` and ``test_mode`` at 1. The chains have no lockup
-latches, so each chain is shifted by its own clock. The reset synchronizers are
-not scanned. The chain lengths are given with the netlist once the chains are
-stitched.
+100 MHz with ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn``
+held at 1. The chains have no lockup latches, so each chain is shifted by its
+own clock. The reset synchronizers are not scanned.
 
 
 Physical
 --------
 
-The outline is about 646 x 258 um (2.5:1) and is frozen at RTL freeze. Pins
-are placed as follows.
+The outline is 646.812 x 262.98 um (2.46:1). The four partitions fill the
+south part of it, 203.04 um tall, and all pins lie above them. Pins are placed
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -170,64 +178,87 @@ are placed as follows.
    * - Edge
      - Pins
    * - North
-     - AXI port (315), ``clk``, ``rst_n``
+     - AXI port (315) and ``rst_n`` within 110 um of the centre, ``clk`` at the centre
    * - East
-     - pixel stream (28)
+     - pixel stream (28), between 206 and 260 um up the edge
    * - West
-     - APB port and ``apb_irq`` (82), ``pclk``, ``presetn``, test ports (14)
+     - APB port and ``apb_irq`` (82), ``pclk``, ``presetn``, test ports (14), between 206 and 260 um up the edge
    * - South
      - none
 
-The block routes signals on M1 to M7. One third of the M7 tracks over the
-whole outline, in periodic bands, are left empty of every block wire, via and
-strap, and are yours for the display and NoC nets that cross the block. M8 and
-M9 carry the block's power mesh. Feed it at bump points on the M9 straps, each
-rail's bumps on a 50 um pitch. The static IR-drop limit of 3% per rail is
-shared as 2.0% in the top's mesh and 1.0% in the partitions, counted from the
-bump points. The drop ahead of the bumps is not part of it. The macro power taken for the grid is
-3.0 mW for each of the 32 line banks and 1.5 mW for each of the four
-return-buffer macros.
+The block routes signals on M1 to M7. Bands of M7 tracks over the whole
+height are left empty of every block wire, via and strap, and are yours for the
+display and NoC nets that cross the block. Counted from the west edge, the
+last 16 tracks of every 48 form a band. The last period at the east edge holds
+only 26 tracks and no band, so 3,360 of the 10,106 M7 tracks (33.25%) are
+reserved, 9 tracks fewer than a third.
+
+M8 and M9 carry the block's power mesh. Feed it at bump points on the M9
+straps, each rail's bumps on a 50 um pitch (VDD at x = 25 + 50i um, VSS at
+x = 50 + 50i um, rows at y = 25 + 50j um). The static IR-drop limit of 3% per
+rail is shared as 2.0% in the top's mesh and 1.0% in the partitions, counted
+from the bump points. The drop ahead of the bumps is not part of it. The macro
+power taken for the grid is 3.0 mW for each of the 32 line banks and 1.5 mW for
+each of the four return-buffer macros.
 
 
 Hand-off views
 --------------
 
-``make views`` and ``make gds`` build the views from a clean checkout, and
-``make signoff`` runs the sign-off of both levels. The files are written under
-``build/`` in one folder for each level.
+``make handoff`` builds both levels to GDS and the partition's views from a
+clean checkout and copies the hand-off files into ``build/handoff/``, one
+folder for each level. ``make signoff`` runs the sign-off of both levels and
+then the project's own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Top
-     - Partition
+     - Top (``compositor/``)
+     - Partition (``plane_decoder/``)
    * - Layout
-     - GDS with the partitions merged
-     - GDS
+     - ``compositor.gds``, with the partitions' layout merged
+     - ``plane_decoder.gds``
    * - Abstract
-     - LEF
-     - LEF
+     - none
+     - ``plane_decoder.lef``
    * - Timing
-     - Liberty at the SS, TT and FF corners
-     - Liberty at the SS, TT and FF corners
+     - none
+     - ``plane_decoder_ss.lib``, ``plane_decoder_tt.lib``, ``plane_decoder_ff.lib``
    * - Netlist
-     - Verilog with the partitions as cells
-     - Verilog
+     - ``compositor.v``, with the partitions as cells
+     - ``plane_decoder.v``
    * - Parasitics
-     - SPEF
-     - SPEF
+     - ``compositor.spef``
+     - ``plane_decoder.spef``
    * - Constraints
-     - SDC for the functional and the shift mode
-     - SDC for the functional and the shift mode
+     - ``compositor_func.sdc``, ``compositor_shift.sdc`` and ``compositor_written.sdc``
+     - ``plane_decoder_func.sdc``, ``plane_decoder_shift.sdc`` and ``plane_decoder_written.sdc``
 
-Two reports come with the views. The first shows, from the routed database,
-that every clock net from the root to the last cluster buffer runs on the trunk
-layers (M6 and M7 at the top, M5 and M6 in the partitions), apart from vias and
-pin access. The second shows that no block wire lies in the reserved M7
-tracks.
+The ``_func`` and ``_shift`` files are the constraints of the two modes. The
+``_written`` file holds the functional constraints as the layout's final stage
+wrote them. The hand-off has no abstract or timing view of the top, so you
+integrate the block from its GDS, netlist and SPEF. The line banks and the
+return-buffer macros have no layout in the kit, so they are empty cells in the
+GDS, with the pins of their LEF.
+
+Two reports come with the views. The project's own checks write them to
+``build/reports/`` from each level's routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Command
+     - Content
+   * - ``clock_trunks_plane_decoder.rpt``, ``clock_trunks_compositor.rpt``
+     - ``make clock-trunks-plane_decoder``, ``make clock-trunks-compositor``
+     - every clock net from the clock port to the last cluster buffer, with its wire on the trunk layers (M5 and M6 in the partition, M6 and M7 at the top) and below them. Wire below them is allowed for pin access, up to 1 um for each pin of the net.
+   * - ``reserved_m7.rpt``
+     - ``make reserved-m7``
+     - each reserved M7 band of the top, the number of reserved tracks and every wire, via, strap, pin or fill shape inside a band
 
 The SRAM models have a typical timing view only. Timing that involves the line
 banks or the return buffer at SS or FF is therefore an estimate, derated by 10%
 in sign-off. The measured results and the sign-off state of each level are
-given in the README.
+given in the Sagebrush-LM overview, section Targets and results.

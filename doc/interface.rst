@@ -169,7 +169,7 @@ Top ports
      - 12
      - ``pclk``
      -
-     - byte address, bits 1:0 ignored
+     - byte address, unmapped unless bits 1:0 are 0
    * - ``apb_pwdata``
      - in
      - 32
@@ -217,7 +217,7 @@ Top ports
      - 6
      -
      -
-     - scan chain inputs
+     - scan chain inputs, chains 0 to 4 on ``clk`` and chain 5 on ``pclk``
    * - ``scan_out``
      - out
      - 6
@@ -412,7 +412,8 @@ software writes. Their active copies are used by the frame and cannot be read.
      - 0
      - [23:0] R, G and B maximum, as in ``BG_COLOR``
 
-All other addresses are unmapped. They read as 0, ignore writes and complete
+All other addresses, and every address whose bits 1:0 are not 0, are
+unmapped. They read as 0, ignore writes and complete
 with OKAY, also during a core reset. Writes to ``ID`` and ``STATUS`` are
 ignored and complete with OKAY (a ``STATUS`` write is a core access and
 follows the core-ready rule). Reads of pending registers return the pending
@@ -465,7 +466,8 @@ Errors and interrupts
 
 The bits are sticky and are cleared by writing 1 to them. If a clear and a new
 event meet in one ``pclk`` cycle, the bit stays set. Events are detected in the
-``clk`` domain and reach ``IRQ_STATUS`` through a synchronizer, within eight
+``clk`` domain, collected for up to 32 ``clk`` cycles and sent as one toggle
+per source through a synchronizer. They reach ``IRQ_STATUS`` within eight
 ``pclk`` cycles. Several events of one source within that time may set the bit
 only once, but an event is never lost while its bit is clear.
 ``apb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered in ``pclk``,
@@ -498,10 +500,17 @@ Resets at the ports
      - accesses complete at once with ``apb_pslverr``, registers return to their reset values
      - values kept, accesses in flight are dropped
 
-The core-ready flag falls with either reset and rises a few ``pclk`` cycles
-after both resets have ended and the crossing has left reset. Until then core
-register accesses fail with ``apb_pslverr``. After releasing a reset, software
-reads ``STATUS`` until it completes without ``apb_pslverr``.
+The core-ready flag falls as soon as either reset reaches the ``pclk`` domain
+through its synchronizer, and rises a few ``pclk`` cycles after both resets
+have ended and the crossing has left reset. Until then core register accesses
+fail with ``apb_pslverr``. This holds for a ``rst_n`` pulse of any length, so a
+core access that completes with OKAY after a reset has taken effect. After
+releasing a reset, software reads ``STATUS`` until it completes without
+``apb_pslverr``.
+
+In ``test_mode`` the reset pins drive the internal resets directly, without
+their synchronizers and reset pipelines. The tester holds ``rst_n`` and
+``presetn`` inactive (high) while the scan chains shift.
 
 
 Where requests meet
@@ -530,7 +539,7 @@ Where requests meet
    * - Core register access waiting for its response when ``rst_n`` is asserted
      - completes with ``apb_pslverr``. A write may have been executed before the reset, but all core registers return to their reset values.
    * - Core register access in the first cycle after ``rst_n`` ends
-     - completes at once with ``apb_pslverr``, no effect, because the core-ready flag is still low
+     - completes at once with ``apb_pslverr``, no effect, because the core-ready flag is still low. This holds for pulses of one ``clk`` cycle and of 3 ns as well.
    * - Any access during ``presetn`` low
      - does not complete (``apb_pready`` is 0)
    * - Core register access waiting for its response when ``presetn`` is asserted
@@ -580,7 +589,7 @@ captured by a flip-flop on the other side.
      - in
      - 1
      -
-     - synchronous reset from the top's reset pipeline, active low
+     - synchronous reset from the top's reset pipeline, active low, captured by a flip-flop that ``test_mode`` bypasses
    * - ``scan_en``, ``test_mode``
      - in
      - 1

@@ -22,15 +22,15 @@ three manufacturability rules applied to the kit by script. It has two levels.
    * - Partition
      - ``plane_decoder``
      - ``u_plane0`` to ``u_plane3``, one per layer
-     - about 26,000 cells at ``LANES = 2``, eight 256x128 line banks
+     - about 26,000 cells at ``LANES = 4``, eight 256x128 line banks
    * - Top
      - ``compositor``
      - one
      - about 17,000 own cells, four 128x64 return-buffer macros
 
-Ports, protocols and registers are given in the interface document. Figures
-that are not measured yet are marked as set after the first synthesis or
-measurement, and the measured figures are kept with the runs.
+Ports, protocols and registers are given in the interface document. Measured
+figures name the run or check that produced them. The partition's sign-off
+run ``plane_decoder_signoff_3`` synthesized it to 26,363 cells.
 
 
 Function
@@ -211,13 +211,14 @@ Only words that hold shown pixels are written. Pixel ``q`` of the stored row
 ``crop + vis - 1``, and a word lands at bank address
 ``(q / 4 - crop / 4) mod 256``. When ``crop mod 4`` is not zero and ``vis`` is
 1,024, the shown pixels span 257 words. The 257th word, whose address would
-wrap onto word 0, is kept in a 128-bit overflow register beside each bank
-instead.
+wrap onto word 0, is kept in an overflow register for each bank instead. The
+register is 96 bits wide, because that word holds at most three shown pixels
+(lanes 0 to 2), and it sits in the reader.
 
-``LANES`` is 2 or 4. The value 3 is not built because one cycle's pixels would
-span two residual widths and two bank words, and 1 decodes at exactly the
-output rate with no headroom at a tile-row change. ``LANES`` is set after the
-first synthesis to whichever of 2 and 4 gives a cell count nearer 26,000.
+``LANES`` is 4. Only 2 and 4 can be built. The value 3 is not built because
+one cycle's pixels would span two residual widths and two bank words, and 1
+decodes at exactly the output rate with no headroom at a tile-row change. Of 2
+and 4, the first synthesis of 4 came nearer the planned 26,000 cells.
 
 Top
 ~~~
@@ -238,16 +239,16 @@ Return buffer
    to its partition as two 128-bit halves on two cycles, lower half first. A
    beat with an error response is stored as zeros.
 Join
-   One FIFO of ``PIX_CREDITS`` entries per plane. All four are popped together
-   when all are non-empty and the output FIFO has a credit, so the four
-   streams stay in lock-step.
+   One FIFO of ``PIX_CREDITS`` (9) entries per plane. All four are popped
+   together when all are non-empty and the output FIFO has a credit, so the
+   four streams stay in lock-step.
 Z-order select and blend cascade
    The select maps levels to planes, then four stages of two cycles each apply
    the color key and blend as described above.
 Output stage
-   An output FIFO whose free entries are the join's admission credits, so the
-   cascade never stalls and ``pix_ready`` low is absorbed in the FIFO. It
-   drives ``pix_data`` with ``pix_sof`` and ``pix_eol``.
+   A 16-entry output FIFO whose free entries are the join's admission
+   credits, so the cascade never stalls and ``pix_ready`` low is absorbed in
+   the FIFO. It drives ``pix_data`` with ``pix_sof`` and ``pix_eol``.
 APB slave, crossing and registers
    The APB slave and its own registers (``ID``, ``IRQ_STATUS``,
    ``IRQ_ENABLE``) are in the ``pclk`` domain. Every core register access goes
@@ -307,8 +308,9 @@ Pipeline and latency
 
 The latency from a line-bank read to ``pix_data`` is at most 20 cycles with
 ``pix_ready`` high. The reader presents a bank address for every shown pixel,
-so each pixel has a bank read of its own, in the cycle in which the reader
-takes it. Holding a word for its four pixels would read the fourth 21 cycles
+so each pixel has a bank (or overflow register) read of its own, in the cycle
+in which the reader takes it, and a word is read once for each of its shown
+pixels. Holding a word for its four pixels would read the fourth 21 cycles
 ahead of ``pix_data``. An output pixel needs the pixels of
 all four planes, which leave the join FIFOs together, so its latency is counted
 from the last of the four reads. It is split as follows.
@@ -360,7 +362,8 @@ each plane's own read for every pixel after the first line of each frame. The
 check runs the RTL with four raw planes, two frames of 64 x 8 pixels, a
 12-cycle read delay and ``pix_ready`` high. It takes the read cycle of every
 pixel in every plane from the line readers, times each pixel at ``pix_data``
-and prints the first-line figure for information.
+and prints the first-line figure for information. It measures 18 cycles for
+both checked figures.
 
 The line-bank read stage relies on the SRAM's clock-to-output time. The SRAM
 models have a typical view only, so their SS figures (about 218 ps
@@ -418,7 +421,9 @@ At ``L = 180`` the worst case uses 7,936 of 8,192 entry-cycles, a margin of
 while the better packing still leaves 4%. Full rate with four raw planes is
 therefore specified for read latencies up to 180 cycles, and the workload runs
 at that latency and must report 1,000 pixels per thousand cycles. The 200-cycle
-case is measured and reported. The 36 beats that the quarter and the feed FIFO
+case is measured and reported. In the sign-off run ``plane_decoder_signoff_3``
+the ``workload`` and ``latency200`` bench runs gave 1,000 and 969 pixels per
+thousand cycles. The 36 beats that the quarter and the feed FIFO
 hold ahead at a tile-row change help at both latencies but are not counted
 here. The five cycles of fixed pipeline are an estimate until the RTL is
 measured.
@@ -447,54 +452,73 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is about 150 um wide and 194 um tall. All ports are on
-the north edge. The eight banks (16.72 x 84 um, pins on the west edge on M4,
-M1 to M4 blocked over the macro) stand in four columns of two, two columns
-along each side wall. The two columns of a side are mirrored so that their pin
-edges face one shared channel of at least 10 um. The requester, parser,
-unpacker and lanes sit in the north band next to the ports, and the scheduler
-and reader sit between the two sides.
+The partition outline is 153.036 um wide and 203.04 um tall (2,834 sites by
+752 rows), and the core fills it. The first placed partition took 54% of a
+150 x 194 um outline, so the outline was made about 7% larger, which leaves
+room for the clock tree and repair. All ports are on the north edge, with
+``clk`` at its middle. Configuration, requests, status, reset and test take
+the west third, the feed the middle third and the pixel port the east third.
+
+The eight banks (16.72 x 84 um, pins on the west edge on M4, M1 to M4 blocked
+over the macro) stand along the south edge in four columns of two, two columns
+against each side wall. The two banks of a column are 0.48 um apart (ten M4
+tracks), because the lowest bank pin lies too near an abutting bank's
+obstruction for the router to reach it. The two west columns are mirrored, so
+in each side the outer column's pins face a 12 um channel between the two
+columns, and the inner column's pins face the middle of the partition. The
+buffer 0 banks are in the west columns and the buffer 1 banks in the east
+columns. Cell density in each channel is held to 50%, which keeps half its
+area for the pins. The requester, parser, unpacker and lanes sit in the north
+band next to the ports, and the scheduler and reader sit in the middle.
 
 ::
 
-   +--------------------------------------------------------+  north: all ports
-   |  requester, parser, unpacker, lanes, write assembler    |
-   +-------+----+-------+---------------+-------+----+-------+
-   | bank  | ch | bank  |               | bank  | ch | bank  |
-   | pins->|    |<-pins |   scheduler   | pins->|    |<-pins |
-   +-------+    +-------+   and reader  +-------+    +-------+
-   | bank  |    | bank  |               | bank  |    | bank  |
-   | pins->|    |<-pins |               | pins->|    |<-pins |
-   +-------+----+-------+---------------+-------+----+-------+
-     16.72   10   16.72      about 59     16.72   10   16.72   (um)
+   +-----------------------------------------------------------+  north: all ports
+   |  requester, parser, unpacker, lanes, write assembler      |
+   +-------+----+-------+-------------------+-------+----+-------+
+   | bank  | ch | bank  |                   | bank  | ch | bank  |
+   | pins->|    | pins->|   scheduler and   |<-pins |    |<-pins |
+   +-------+    +-------+   reader          +-------+    +-------+
+   | bank  |    | bank  |                   | bank  |    | bank  |
+   | pins->|    | pins->|                   |<-pins |    |<-pins |
+   +-------+----+-------+-------------------+-------+----+-------+
+     16.72   12   16.72       62.156          16.72   12   16.72   (um)
 
-The two banks of a column take 168 um of the 194 um height, which leaves about
-24 um for the north band after the core margins.
+The two banks of a column take 168.48 um of the 203.04 um height, which leaves
+34.56 um for the north band.
 
 Top
 ~~~
 
-The top outline is about 646 x 258 um. The four partitions stand in a row along
-the south edge, ports facing north, with plain channels of 12 um at most
-between them. The band above them holds the AXI master and return buffer at the
-centre under the AXI pins, the cascade east of the centre with the output stage
-at the east edge, and the APB slave, crossing and register file at the west.
+The top outline is 646.812 x 262.98 um (2.46:1). The four partitions stand in a
+row along the south edge, ports facing north, at a pitch of 164.592 um
+(381 x 0.432 um), which keeps their pins on the top's M5 tracks. That leaves
+channels of 11.556 um between them, and the row fills the width with no
+margin. The channels and the partition row have no placement rows, so they
+carry no logic. The band above the partitions is 59.94 um (222 rows) tall. It
+holds the AXI master and return buffer at the centre under the AXI pins, the
+cascade east of the centre with the output stage at the east edge, and the APB
+slave, crossing and register file at the west.
+
 The four 128x64 macros (8.36 x 33.6 um, pins on the west edge on M4) are placed
-as two mirrored pairs whose pin edges face a shared channel of about 10 um.
+as two mirrored pairs whose pin edges face a shared channel of 10.064 um, a
+group of 53.568 x 33.6 um centred under the AXI pins. The inner pair stands
+back to back with its pin columns 20 and 28 nm from the nearest M5 track, and
+each outer macro stands a whole number of 0.144 um periods from the inner macro
+of its orientation, so that every pin column meets the tracks alike (record
+``compositor_regfile_tracks``).
 
 ::
 
       west: APB, test            north: AXI, clk, rst_n              east: pixels
    +----------------------------------------------------------------------------+
-   | APB slave, crossing,  |  AXI master, arbiter,  | join, z-order, cascade,   |
-   | registers             |  return buffer pairs   | output stage              |
-   +-----------+--+-----------+--+-----------+--+-----------+--------------------+
-   | u_plane0  |  | u_plane1  |  | u_plane2  |  | u_plane3  |
-   | 150 x 194 |12|           |12|           |12|           |
-   +-----------+--+-----------+--+-----------+--+-----------+
-
-The final outline is derived from the first placed partition and frozen at RTL
-freeze.
+   | APB slave, crossing,  |  AXI master, arbiter,  | join, z-order, cascade,     |
+   | registers             |  return buffer pairs   | output stage                |
+   +-------------+------+-------------+------+-------------+------+-------------+
+   | u_plane0    |      | u_plane1    |      | u_plane2    |      | u_plane3    |
+   | 153.036     |11.556|             |11.556|             |11.556|             |
+   | x 203.04    |      |             |      |             |      |             |
+   +-------------+------+-------------+------+-------------+------+-------------+
 
 Layers
 ~~~~~~
@@ -516,7 +540,7 @@ Layers
      - M8 and M9 mesh, via stacks to the partitions' M6 pins
    * - Reserved M7
      - none used
-     - one third of the M7 tracks over the whole outline, in periodic bands, empty of every block wire, via and strap
+     - 16 of every 48 M7 tracks over the whole outline, in periodic bands, empty of every block wire, via and strap
    * - Padding
      - one site each side of scan flops, clock gates and cells with five or more pins
      - same
@@ -527,14 +551,15 @@ Sizes and margins
 
 The ASAP7 routing pitches used below are 36 nm on M3 (vertical), 48 nm on M4
 (horizontal) and M5 (vertical), and 64 nm on M6 (horizontal) and M7
-(vertical). A placement site is 0.054 x 0.27 um. The cell areas are estimates
-until the first synthesis.
+(vertical). A placement site is 0.054 x 0.27 um.
 
 Partition area and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Utilization is standard cells, taps and macros over the core area, and is 52%
-on the routed partition.
+Utilization is standard cells, taps and macros over the core area. The target
+is 52% on the routed partition, and sign-off accepts 49% to 55%. The cell area
+and utilization below are those of the sign-off run
+``plane_decoder_signoff_3``.
 
 .. list-table::
    :header-rows: 1
@@ -543,27 +568,27 @@ on the routed partition.
      - Arithmetic
      - Result
    * - Outline
-     - 150 x 194 um
-     - 29,100 um²
+     - 153.036 x 203.04 um
+     - 31,072 um²
    * - Line banks
      - 8 x 16.72 x 84 um
-     - 11,236 um² (38.6%)
-   * - Macros, cells and taps at 52%
-     - 0.52 x 29,100 um²
-     - 15,132 um²
-   * - Standard cells and taps
-     - 15,132 - 11,236 um²
-     - 3,896 um² (13.4%)
+     - 11,236 um² (36.2%)
+   * - Standard cells
+     - measured
+     - 4,835 um² (15.6%)
+   * - Utilization with taps
+     - measured
+     - 52.2%
    * - Average cell
-     - 3,896 um² / 26,000
-     - 0.150 um², about 10 sites
+     - 4,835 um² / 26,363
+     - 0.183 um², about 13 sites
 
 The largest groups of flip-flops are the header store (16 entries of 144 bits,
 2,304 flops), the feed FIFO (8 x 128 bits, 1,024 flops) and the eight overflow
-registers (1,024 flops). At 0.36 um² for a scan flop (1.35 x 0.27 um) these
-4,352 flops take about 1,590 um², 41% of the cell area. The logic between the
-banks has 17,864 um² outside the macros, so its average density is about 22%.
-Padding and the wide shifter raise it locally in the north band.
+registers (8 x 96 bits, 768 flops). At 0.36 um² for a scan flop
+(1.35 x 0.27 um) these 4,096 flops take about 1,490 um², 31% of the cell area.
+The logic has 19,836 um² outside the macros, so its average density is about
+24%. Padding and the wide shifter raise it locally in the north band.
 
 Partition pins and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,26 +600,27 @@ Partition pins and routing
      - Demand
      - Tracks
      - Use
-   * - North edge, 150 um
+   * - North edge, 153.036 um
      - 260 ports (178 in, 82 out)
-     - 3,125 on M5
+     - 3,188 on M5
      - one pin per 12 tracks on average
    * - Bank pin edge, 84 um
      - 267 signal pins
      - 1,750 on M4
      - 15%
-   * - Shared channel, 10 um, vertical
-     - write bus of 128 data, 8 address and 2 control nets per bank
-     - 277 on M3 and 208 on M5
-     - about 30% for one shared bus
+   * - Outer channel, 12 um, vertical
+     - 534 signal pins of the outer column's two banks
+     - 333 on M3 and 250 on M5
+     - cell density held to 50%
    * - Over the inner column, per bank height
-     - 256 read-data nets of the two banks beside it
+     - 128 read-data nets of the outer bank beside it
      - 1,312 on M6
-     - 20%, before straps and clock trunks
+     - 10%, before straps and clock trunks
 
-The read data of a side leave the channel on M6 across the inner column to the
-reader, since M5 and M6 are free over a macro. This keeps the channels for the
-write bus and the pin access.
+The read data of an outer bank can leave its channel on M6 across the inner
+column to the reader, since M5 and M6 are free over a macro. This keeps the
+channels for the write bus and the pin access. The inner banks face the reader
+directly.
 
 Top outline, pins and routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -606,29 +632,29 @@ Top outline, pins and routing
      - Arithmetic
      - Result
    * - Width
-     - 4 x 150 + 3 x 12 + 2 x 5 um margin
-     - 646 um
+     - 4 x 153.036 + 3 x 11.556 um
+     - 646.812 um (11,978 sites)
    * - Height
-     - 194 + 60 um band + 4 um margin
-     - 258 um
+     - 203.04 + 59.94 um band
+     - 262.98 um
    * - Aspect ratio
-     - 646 / 258
-     - 2.50
+     - 646.812 / 262.98
+     - 2.46
    * - Return-buffer block
-     - 4 x 8.36 + 2 x 10 um channels, 33.6 um tall
-     - 53.4 x 33.6 um
+     - 4 x 8.36 + 2 x 10.064 um channels, 33.6 um tall
+     - 53.568 x 33.6 um
    * - Band area and use
-     - 646 x 60 um, 17,000 cells at 0.15 um² and 1,124 um² of macros
-     - 38,760 um², about 10%
+     - 646.812 x 59.94 um, 17,000 cells at 0.15 um² and 1,124 um² of macros
+     - 38,770 um², about 10%
 
 The band is sized by routing, not by area. About 730 nets cross the cut west
 of the return buffer: the request and feed ports of ``u_plane0`` and
 ``u_plane1`` (346 nets), their pixel ports (70), the configuration ports of
 ``u_plane2`` and ``u_plane3`` (76), their status (6) and the active blend
 settings that go from the register file to the cascade (228). The band offers
-1,250 horizontal tracks on M4 and 937 on M6. At 40% use these nets need about
+1,248 horizontal tracks on M4 and 936 on M6. At 40% use these nets need about
 730 / (0.4 x 36.5 tracks per um) = 50 um of band, and the return-buffer block
-and its channels need 34 um of it, so the band is 60 um.
+and its channels need 34 um of it, so the band is 222 rows (59.94 um).
 
 .. list-table::
    :header-rows: 1
@@ -637,30 +663,36 @@ and its channels need 34 um of it, so the band is 60 um.
      - Demand
      - Tracks
      - Use
-   * - North edge, 646 um
+   * - North edge, 646.812 um
      - 317 pins (AXI 315, ``clk``, ``rst_n``)
-     - 13,458 on M5
-     - 317 pins in the central 120 um (2,500 tracks)
-   * - West edge, 258 um
+     - 13,475 on M5
+     - 317 pins in the central 220 um (4,583 tracks)
+   * - West edge, band part, 54 um
      - 98 pins (APB 84, test 14)
-     - 5,375 on M4
-     - 2%
-   * - East edge, 258 um
+     - 1,125 on M4
+     - 9%
+   * - East edge, band part, 54 um
      - 28 pins (pixel stream)
-     - 5,375 on M4
-     - under 1%
+     - 1,125 on M4
+     - 3%
    * - Return-buffer pin edge, 33.6 um
      - 210 signal pins
      - 700 on M4
      - 30%
-   * - Return-buffer channel, 10 um, vertical
+   * - Return-buffer channel, 10.064 um, vertical
      - 420 pins of a pair
-     - 277 on M3 and 208 on M5, 525 on M6 over each macro
+     - 279 on M3 and 209 on M5, 525 on M6 over each macro
      - the pins escape on M6 over their own macro
    * - M7 over the outline
      - chip nets
-     - 10,093, of which 3,364 reserved
-     - 6,729 left to the top
+     - 10,106, of which 3,360 reserved
+     - 6,746 left to the top
+
+The west and east pins lie between 206 and 260 um up their edges, beside the
+band. The M7 bands take the last 16 tracks of every period of 48. The last
+period of the outline holds only 26 tracks and no band, so 33.25% of the
+tracks are reserved, 9 tracks fewer than a third. The reserved M7 check
+reports this against the one-third rule.
 
 Clock
 ~~~~~
@@ -727,10 +759,11 @@ carries the current of all four partitions as well as its own.
      - 2.0%
 
 The top is fed at bump points on the M9 straps, each rail's bumps on a 50 um
-pitch. That gives 13 x 5 = 65 bumps a rail over 646 x 258 um and about 2.5 mA
-of macro current a bump. The standard-cell power is set after the power
-analysis with the workload's activity, and the drops are set after the first
-grid analysis of each level.
+pitch. That gives 13 x 5 = 65 bumps a rail over 646.812 x 262.98 um and about
+2.5 mA of macro current a bump. The partition's sign-off run
+``plane_decoder_signoff_3`` measured 63.7 mW with the workload's activity and a
+static drop of 0.58% of its 1.0% share. The top's drop is not measured yet, because its first sign-off run
+(``compositor_signoff_1``) found no M9 strap under the bumps.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -738,7 +771,8 @@ Threshold voltage
 SLVT cells are at most 25% of each level's cells, that is about 6,500 of a
 partition's 26,000 and 4,250 of the top's 17,000. LVT is the base flavour of
 flip-flops and clock buffers. The bit-pointer loop and the blend stages are
-where SLVT is expected. The counts are set after the first placement.
+where SLVT is expected. The SLVT share check counts them in each level's
+routed netlist.
 
 
 Clocking
@@ -761,11 +795,21 @@ Clocking
      - APB slave and APB-side registers
 
 The partitions have ``clk`` only. The timing modes are ``func`` and ``shift``.
-In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis and both
-clocks run at 10 ns. Clock gates are ASAP7 ICG cells behind the
-``clock_gate`` wrapper, with their test enable on ``scan_en``. Signals cross
-between ``clk`` and ``pclk`` only through the request FIFO, the response
-synchronizers, the ``sync_bit`` toggles and levels, and the reset handshake.
+In ``shift``, ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` are 1 by
+case analysis and both clocks run at 10 ns. Clock gates are ASAP7 ICG cells
+behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
+Signals cross between ``clk`` and ``pclk`` only through the request FIFO, the
+response synchronizers, the ``sync_bit`` toggles and levels, and the reset
+handshake.
+
+Interrupt events are collected in ``clk`` and sent to ``pclk`` as one toggle
+per source. The toggles change at most once every 32 ``clk`` cycles, which
+holds each level for about three ``pclk`` periods, so two close events never
+cancel. An event then reaches ``IRQ_STATUS`` about 6.1 ``pclk`` cycles after it
+at worst, within the interface's bound of 8, and ``apb_irq`` follows one
+``pclk`` cycle later. The ``registers`` and ``errors`` bench runs time
+``apb_irq`` over 48 event phases each against nine ``pclk`` edges, and the
+latest rise came at the seventh. A 64-cycle timer reached 8.7 ``pclk`` cycles.
 
 
 Resets
@@ -778,10 +822,13 @@ because no ASAP7 scan flop has an asynchronous reset. Wide data registers have
 no reset.
 
 The core reset passes from its synchronizer through a pipeline of
-``RESET_DEPTH`` stages. The partitions' ``rst_n`` ports and the top's own
+``RESET_DEPTH`` (3) stages. The partitions' ``rst_n`` ports and the top's own
 reset come from stages of equal total depth, with the partition's input capture
 flop counted, so the top and the four partitions leave reset in the same cycle.
-The APB reset passes through its synchronizer and one pipeline stage.
+The registers that drive ``m_axi_arvalid``, ``m_axi_rready``, ``pix_valid``,
+``pix_sof`` and ``pix_eol`` also take the synchronizer's output, so these
+outputs fall at the first ``clk`` edge of a core reset. The APB reset passes
+through its synchronizer and one pipeline stage.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -810,7 +857,8 @@ reset in a fixed order, however short the reset pulse.
    pointer and response state synchronously. It reports that it is in reset.
 3. On the request, the ``pclk`` side stops writing. It clears its write pointer
    only after it sees the ``clk`` side's report through a synchronizer.
-4. The ``pclk`` side leaves its reset phase when the request is gone.
+4. The ``pclk`` side leaves its reset phase when the request is gone and its
+   write pointer has been cleared.
 5. The ``clk`` side stays in reset while the request is present or the
    ``pclk`` side is still in its reset phase, and leaves once the ``pclk``
    side's release has been synchronized into ``clk``.
@@ -822,16 +870,29 @@ blocked first. After either reset the ``pclk`` side takes its expected response
 tag from the synchronized response tag.
 
 The core-ready flag is set while the core and the ``clk`` side of the crossing
-are both out of reset, and is synchronized into ``pclk``.
+are both out of reset, and is synchronized into ``pclk``. On the ``pclk`` side
+the flag is also held low while the ``pclk`` side is in its reset phase and
+while the synchronized reset request is present. The request reaches ``pclk``
+two cycles before the ``clk`` side's report, and a write let through in those
+cycles would be cleared from the FIFO unread. A core access that is still
+waiting for its response when the crossing enters reset completes with
+``apb_pslverr``, even if the response tag matches, because the tag's reset
+value can equal the tag that was sent. After a ``rst_n`` pulse of any length,
+one ``clk`` cycle and 3 ns included, a write in the first ``pclk`` cycles
+therefore either completes with ``apb_pslverr`` and no effect or completes with
+OKAY and takes effect. The ``core_reset`` bench run applies such pulses at
+eight places in the ``pclk`` period.
 
 
 Test
 ----
 
 Every flip-flop is scanned except the reset synchronizers. The chains are
-separate per clock and have no lockup latches. The RTL carries the scan ports,
-with ``scan_in`` unused and ``scan_out`` tied to 0. The flow replaces the flops
-with scan flops and stitches the chains by location after placement.
+separate per clock and have no lockup latches. The RTL carries the scan ports.
+In the partition ``scan_in`` is unused and ``scan_out`` is tied to 0. The top
+passes chains 0 to 3 through the four partitions' scan ports in series and ties
+``scan_out[5:4]`` to 0. The flow replaces the flops with scan flops after the
+floorplan and stitches the chains by location after global placement.
 
 .. list-table::
    :header-rows: 1
@@ -852,7 +913,13 @@ with scan flops and stitches the chains by location after placement.
      - 1
      - the top's ``pclk`` flops
 
-The chain lengths are set after the first synthesis. In ``test_mode`` the
-reset synchronizers pass their reset pin straight through, so the tester
-controls every reset. Shift runs at 100 MHz on both clocks with
-``scan_en`` and ``test_mode`` at 1.
+The placement stage prints the length of each chain as it stitches it. Shift
+runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+
+In ``test_mode`` the reset pins drive the internal resets directly. The reset
+synchronizers, those of the crossing's reset request included, pass their pin
+straight through, and the core reset pipeline, the APB reset stage and the
+partition's reset capture flop are bypassed. The tester holds ``rst_n`` and
+``presetn`` inactive (high) while the chains shift, and the shift constraints
+set both pins constant by case analysis. Their paths are timed in the
+functional mode alone, with a bound of one ``clk`` period (909 ps).
