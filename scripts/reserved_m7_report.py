@@ -16,24 +16,24 @@ def band_settings(path):
     with open(path) as stream:
         text = stream.read()
     values = {}
-    for name in ("m7_band_tracks", "m7_period_tracks"):
+    for name in ("m7_band_tracks", "m7_period_tracks", "m7_first_band_track"):
         match = re.search(rf"^\s*set\s+{name}\s+(\d+)\s*$", text, re.MULTILINE)
         if not match:
             fail(f"{path} does not set {name}")
         values[name] = int(match.group(1))
-    return values["m7_band_tracks"], values["m7_period_tracks"]
+    return values["m7_band_tracks"], values["m7_period_tracks"], values["m7_first_band_track"]
 
 
-def reserved_bands(design, band_tracks, period_tracks):
-    """Place the bands as the kit rule does: tracks period-band .. period-1 of every period, edge to edge
-    over the outer tracks' wire width."""
+def reserved_bands(design, band_tracks, period_tracks, first_track):
+    """Place the bands as the kit rule does: band tracks from the first band's track on, once a period,
+    edge to edge over the outer tracks' wire width."""
     tracks = design.track_positions("X", "M7")
     if not tracks:
         fail("the DEF has no vertical M7 tracks")
     half = design.layer_width("M7") / 2
     bands = []
     reserved = 0
-    for start in range(period_tracks - band_tracks, len(tracks), period_tracks):
+    for start in range(first_track, len(tracks), period_tracks):
         end = min(start + band_tracks, len(tracks)) - 1
         bands.append((tracks[start] - half, tracks[end] + half))
         reserved += end - start + 1
@@ -67,11 +67,12 @@ def main():
     progress(TAG, f"reading {arguments.def_path}")
     library = read_library(arguments.lef)
     design = Design(arguments.def_path, library)
-    band_tracks, period_tracks = band_settings(arguments.settings)
-    progress(TAG, f"rule from {arguments.settings}: {band_tracks} of every {period_tracks} M7 tracks")
+    band_tracks, period_tracks, first_track = band_settings(arguments.settings)
+    progress(TAG, f"rule from {arguments.settings}: {band_tracks} of every {period_tracks} M7 tracks "
+             f"from track {first_track}")
 
     # Recompute the bands and compare them with the M7 obstructions
-    bands, reserved, track_count = reserved_bands(design, band_tracks, period_tracks)
+    bands, reserved, track_count = reserved_bands(design, band_tracks, period_tracks, first_track)
     share = reserved / track_count
     obstructions = {(x1, x2) for layer, x1, y1, x2, y2 in design.blockages
                     if layer == "M7" and y1 <= design.die[1] and y2 >= design.die[3]}
@@ -138,8 +139,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
     with open(arguments.report, "w") as report:
         report.write(f"Reserved M7 bands of {design.path}\n\n")
-        report.write(f"Rule: tracks {period_tracks - band_tracks} to {period_tracks - 1} of every {period_tracks} "
-                     f"vertical M7 tracks, each band edge to edge over its outer tracks' wire width\n")
+        report.write(f"Rule: {band_tracks} of every {period_tracks} vertical M7 tracks, the first band from track "
+                     f"{first_track}, each band edge to edge over its outer tracks' wire width\n")
         report.write(f"Bands: {len(bands)}, {reserved} of {track_count} tracks reserved ({100 * share:.2f}%)\n")
         report.write(f"Bands without an M7 obstruction in the DEF: {len(missing)}\n")
         report.write(f"Other full-height M7 obstructions: {max(extra, 0)}\n")

@@ -17,6 +17,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 clock_pins_beside_leaves clk $regfile_clock_pins $clock_leaf_buffer $regfile_clock_stages
 detailed_placement
 
+# Keep the trunks behind the clock gates on the trunk layers
+keep_clock_trunks {clk pclk} {*}$clock_trunk_layers
+
 # Time against the built trees
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -24,7 +24,7 @@ source [kit_file openRoad make_tracks.tcl]
 apply_routing_rules
 
 # Reserve the M7 bands
-reserve_m7_bands $m7_band_tracks $m7_period_tracks
+reserve_m7_bands $m7_band_tracks $m7_period_tracks $m7_first_band_track
 
 # Place the partitions along the south edge
 # They are taken in name order from west to east, pins facing north.

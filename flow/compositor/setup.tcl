@@ -20,8 +20,12 @@ set signal_layers M2-M7
 set clock_trunk_layers {M6 M7}
 
 # Reserve 16 of every 48 M7 tracks
+# The bands start at track 5, so that 211 whole bands fit in the 10,106 tracks of the outline with
+# 5 tracks spare at each edge. A start at track 32 would leave the last 26 tracks without a band,
+# 9 tracks short of a third.
 set m7_band_tracks 16
 set m7_period_tracks 48
+set m7_first_band_track 5
 
 # Time the tied chain inputs by their clocks
 set tied_chain_inputs [list \
