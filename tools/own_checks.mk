@@ -232,7 +232,7 @@ negative-clock-trunks:
 # Move the top's first M7 strap to the centre of the first reserved band
 negative-reserved-m7:
 	mkdir -p $(NEGATIVE)/reserved_m7
-	awk '/^SPECIALNETS /{special=1} special && !moved && /NEW M7 [0-9]+ \+ SHAPE STRIPE/{gsub(/\( [0-9]+ /,"( 2544 "); moved=1} {print}' \
+	awk '/^SPECIALNETS /{special=1} special && !moved && /NEW M7 [0-9]+ \+ SHAPE STRIPE/{gsub(/\( [0-9]+ /,"( 816 "); moved=1} {print}' \
 	  $(FINAL_DEF_compositor) > $(NEGATIVE)/reserved_m7/final.def
 	$(call expect_failure,$(call reserved_m7,$(NEGATIVE)/reserved_m7/final.def,$(NEGATIVE)/reserved_m7/report.rpt),$(NEGATIVE)/reserved_m7/run.log,'shapes lie inside the reserved M7 bands')
 
