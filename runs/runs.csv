@@ -15,3 +15,8 @@ compositor_chain_inputs_tied,2026-12-20,3ae5829,compositor,signoff timing,108.4,
 compositor_chain_inputs,2026-12-20,cf53a3d,compositor,signoff timing,45.1,0,8.9,0,0,5080,chain inputs timed as in shift in layout sessions: slack electrical clocks pass
 plane_decoder_signoff_1,2026-12-20,3ae5829,plane_decoder,signoff,87.2,0,5.1,0,0,4783,whole run: every check passed but record (no row in runs/signoff.csv)
 plane_decoder_signoff_2,2026-12-20,cf53a3d,plane_decoder,signoff,77.1,0,7.4,0,0,4782,whole run with --record: SIGNOFF PASS; IR drop 0.46%
+plane_decoder_signoff_3,2026-12-20,c1eb04f,plane_decoder,signoff,77.8,0,7.9,0,0,4835,whole run with --record on the new RTL: SIGNOFF PASS; IR drop 0.58%
+compositor_signoff_1,2026-12-20,ca980db,compositor,signoff,,,,0,,5080,whole run stopped in DRC; crossings rtl gatesim fail; ir error: bumps on no M9 strap
+plane_decoder_lanes_2,2026-12-20,c1eb04f,plane_decoder,synthesis,-52.3,-9179.9,,,,14733,LANES 2: 24299 cells (synthesis estimate, before repair)
+plane_decoder_lanes_4,2026-12-20,c1eb04f,plane_decoder,synthesis,-83.9,-2529.8,,,,14953,LANES 4: 26371 cells; chosen, nearer 26000
+compositor_round2,2026-12-20,317532d,compositor,route,69.0,0,8.2,0,0,,trunk nets on M6-M7; a third of M7 reserved; M8 every 6 um; crossings still fail (reset)

@@ -6,15 +6,15 @@ plane_decoder,bench_pixels_per_kcycle_200_end_ns,17368
 plane_decoder,bench_pixels_per_kcycle_200_start_ns,5845
 plane_decoder,bench_pixels_per_kcycle_end_ns,20385
 plane_decoder,bench_pixels_per_kcycle_start_ns,5492
-plane_decoder,cell_area_um2,4782.4
+plane_decoder,cell_area_um2,4834.61
 plane_decoder,core_area_um2,31072.4
 plane_decoder,die_area_um2,31072.4
 plane_decoder,excepted_endpoints,0
 plane_decoder,exceptions,4
-plane_decoder,hold_slack_ns,0.007361
+plane_decoder,hold_slack_ns,0.00794
 plane_decoder,period_ns,0.909
-plane_decoder,power_mw,63.7358
-plane_decoder,setup_slack_ns,0.077089
-plane_decoder,synth_cells,25505
-plane_decoder,timed_endpoints,31382
-plane_decoder,wire_length_um,279453
+plane_decoder,power_mw,63.6838
+plane_decoder,setup_slack_ns,0.077835
+plane_decoder,synth_cells,26363
+plane_decoder,timed_endpoints,31378
+plane_decoder,wire_length_um,283186

@@ -1,0 +1,42 @@
+Compositor: first whole sign-off
+================================
+
+The first whole sign-off run of the top (with ``--record -j 4``) stopped during DRC after about
+62 minutes, with 180 of its windows checked, and left no verdict or report. Of the checks that had
+ended, four failed::
+
+    FAIL  crossings    fail reset/rst_n: rst_n reaches u_core_registers.g_pending[0].u_crop.u_gate.u_icg.ENA, which is no flip-flop, ... and 1258 more
+    FAIL  gatesim      fail synth/test=tiles,seed=1: fails from seed3: %Error: feed_router.sv:83: Assertion failed in compositor_tb.dut.u_u_plane2.u_feed_router
+    ERROR ir           error drop/VDD: power.sources: ['M9', 25.0, 19.0] lies on no wire of VDD
+    FAIL  rtl          fail registers: 153 of 7276 registers' next states differ from the RTL: u_pixel_join.g_fifo[0].u_fifo.read_pointer[0], ...
+
+Two of them came from the RTL moving on while the layout was built: the join FIFO's pointers
+(``rtl``) follow the pixel credit count, which changed after the top was synthesized, and the
+partition's assertions fired from random start states in the gate simulation, which the RTL then
+moved into a bound checker. Both levels were synthesized and laid out again from the new RTL.
+
+The IR check found no M9 strap under the bumps. The bumps of each rail lie 50 um apart, VDD on
+x = 25 + 50i um and VSS on x = 50 + 50i um, while the grid drew a strap pair every 25 um from
+x = 6 um. The first correction set a 50 um pitch but put VSS first, at x = 24.2 um, because the
+grid generator's offset is the strap's centre and its first net is ground. The grid now starts
+with VDD centred on x = 25 um.
+
+The reset crossing fails in the synthesized netlist as well as in the routed one: in test mode
+the core reset comes straight from ``rst_n``, and synthesis merged that bypass into the logic of
+the clock gate enables (an OA222 ahead of each ``u_icg.ENA``). It is left to the RTL and the
+crossing entries, since the layout does not change that logic.
+
+==================  ===========  ==================================================
+Check               Result       Figure or cause
+==================  ===========  ==================================================
+slack               pass         setup and hold met at SS, TT and FF
+clocks              pass         16 of 16 items
+electrical          pass         13 of 13 items
+routing             pass         no router marker, open or short
+lvs                 pass         partitions from their GDS, register files black boxes
+grid, macros        pass         every supply pin on the grid
+ir                  error        bump points on no M9 strap
+crossings           fail         rst_n reaches 1,261 clock gate enables
+gatesim, rtl        fail         netlist older than the RTL
+drc                 not ended    run stopped in its windows
+==================  ===========  ==================================================
