@@ -20,8 +20,14 @@ The M9 straps now start with VDD at x = 25 um under the VDD bumps, and M8 runs e
 
 The top was laid out again from the RTL of commit c1eb04f with the flow of commit 317532d and
 checked with the project's own checks and with sign-off's grid, routing, power, drop, slack,
-electrical, clocks and crossings checks (``--only``). The drop checks had not ended when this
-record was written.
+electrical, clocks and crossings checks (``--only``). The drop fell but still fails, now at the
+register files::
+
+    fail drop/VDD: 2.2453 % (at most 2), 15.7 mV at u_return_buffer.u_ram.g_macro[2].u_regfile (327.592, 233.136)
+    fail drop/VSS: 22.07 % (at most 2), 154 mV at u_return_buffer.u_ram.g_macro[1].u_regfile (319.232, 232.752)
+
+The register files' supply pins reach the mesh through too few vias, so they need a grid of their
+own; that is the next change.
 
 ==============================  ==================  ==================
 Figure                          Before              After
@@ -35,6 +41,7 @@ flat setup, shift, SS           -91.7 ps            +629.4 ps
 clock skew, insertion (SS)      71.5 ps, 406.5 ps   54.4 ps, 381.4 ps
 router violations               0                   0
 sign-off slack, electrical      pass                pass
+static IR drop, VDD and VSS     5.4%, 39.0%         2.25%, 22.1%
 sign-off crossings              fail (reset)        fail (reset)
 ==============================  ==================  ==================
 
