@@ -193,18 +193,27 @@ handoff: gds views
 # Sign-off of both levels
 # The partition is judged first, because the top's level check reads its report. Both levels
 # run even if the first fails, then the project's own checks, and the target fails if any did.
+# The sign-off runs stand on a line of their own without a sub-make, so that make -n only prints
+# them.
 OWN_CHECKS ?=
 SIGNOFF_LEVELS := plane_decoder compositor
-signoff: gds views
+SIGNOFF_STATUS := $(BUILD)/signoff/levels.status
+signoff-levels: gds views
+	mkdir -p $(dir $(SIGNOFF_STATUS))
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
+	echo $$status > $(SIGNOFF_STATUS)
+
+signoff: signoff-levels
+	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	exit $$status
-.PHONY: signoff
+	levels=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); \
+	exit $$(( status | levels ))
+.PHONY: signoff signoff-levels
 
 all: place-compositor
 .PHONY: all
