@@ -40,3 +40,32 @@ crossings           fail         rst_n reaches 1,261 clock gate enables
 gatesim, rtl        fail         netlist older than the RTL
 drc                 not ended    run stopped in its windows
 ==================  ===========  ==================================================
+
+Second whole run
+----------------
+
+The second whole run of the top judged the layout rebuilt from the new RTL with the final power
+grid (record of the power grid), on the partition that had passed its own run. It ended
+``SIGNOFF FAIL compositor: 26 passed; failed: drc, levels, record; open: crossings``::
+
+    FAIL  drc          fail pending/*: nothing fails under the pending row compositor:drc: remove the row
+    FAIL  levels       fail plane_decoder: no run of its own has judged this GDS
+    FAIL  record       fail pending/*: nothing fails under the pending row compositor:record: remove the row
+
+DRC found no marker beyond the kinds that stock blocks have, in the 351 windows that it samples
+of the die's 1,755, so its pending row was removed, and so was the record row, since this run
+wrote the top's figures. The partition's own report had been wiped by a sign-off run that
+``make -n signoff`` started by mistake and that was stopped after a minute: the target ran both
+sign-off runs on the same line as its sub-make, which make runs even under ``-n``. The target now
+keeps the sign-off runs on a line of their own. The reset crossing stays open in ``signoff/pending``.
+
+=========================  ==============  ==============
+Figure                     SS              FF
+=========================  ==============  ==============
+setup slack                +33.2 ps        +284.9 ps
+hold slack                 +29.0 ps        +8.3 ps
+=========================  ==============  ==============
+
+The mean clock arrival at the top's registers was 385 ps at SS, with a register skew of 20.4 ps, a
+port skew of 6.8 ps and a clock slew of 32 ps. The static drop was 1.64%, and the top's own power
+45.5 mW.

@@ -20,3 +20,7 @@ compositor_signoff_1,2026-12-20,ca980db,compositor,signoff,,,,0,,5080,whole run 
 plane_decoder_lanes_2,2026-12-20,c1eb04f,plane_decoder,synthesis,-52.3,-9179.9,,,,14733,LANES 2: 24299 cells (synthesis estimate, before repair)
 plane_decoder_lanes_4,2026-12-20,c1eb04f,plane_decoder,synthesis,-83.9,-2529.8,,,,14953,LANES 4: 26371 cells; chosen, nearer 26000
 compositor_round2,2026-12-20,317532d,compositor,route,69.0,0,8.2,0,0,,trunk nets on M6-M7; a third of M7 reserved; M8 every 6 um; crossings still fail (reset)
+compositor_grid_under_bumps,2026-12-20,c1eb04f,compositor,signoff ir,,,,0,0,,M9 under the bumps; M8 every 6 um; M7 VSS restored: IR 2.55% VDD 3.13% VSS
+compositor_grid_m9_dense,2026-12-20,317532d,compositor,signoff ir,,,,0,0,,M9 alternating every 5 um: IR 2.38% VDD 2.85% VSS
+compositor_grid_m7_every_period,2026-12-20,c14c075,compositor,signoff ir,27.6,0,8.5,0,0,4787,M7 pair in every band period; M8 and M9 1.9 um: IR 1.44% VDD 1.65% VSS
+compositor_signoff_2,2026-12-20,c14c075,compositor,signoff,33.2,0,8.3,0,0,4799,whole run: 26 passed; drc clean on 351 windows; levels failed (partition report wiped); crossings open
