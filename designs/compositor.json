@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_bit.sv",
+    "rtl/common/reset_bypass.sv",
     "rtl/common/reset_sync.sv",
     "rtl/plane_decoder/plane_decoder_pkg.sv",
     "rtl/plane_decoder/bank_scheduler.sv",

@@ -35,6 +35,7 @@
     "files": [
       "rtl/common/clock_gate.sv",
       "rtl/common/sync_bit.sv",
+      "rtl/common/reset_bypass.sv",
       "rtl/common/reset_sync.sv",
       "rtl/compositor/compositor_pkg.sv",
       "rtl/compositor/apb_slave.sv",

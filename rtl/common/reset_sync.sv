@@ -22,6 +22,11 @@ module reset_sync (
   end
 
   // Take the pin directly in test mode so that scan controls every reset
-  assign rst_n = test_mode ? rst_async_n : released;
+  reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_async_n),
+    .sync_rst_n (released),
+    .rst_n      (rst_n)
+  );
 
 endmodule

@@ -169,7 +169,12 @@ module compositor
   end
 
   // Bypass the stage in test mode so that the pin controls the APB side
-  assign apb_rst_n = test_mode ? pclk_rst_sync_n : apb_rst_stage_n;
+  reset_bypass u_apb_reset_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (pclk_rst_sync_n),
+    .sync_rst_n (apb_rst_stage_n),
+    .rst_n      (apb_rst_n)
+  );
 
   // Plane partitions, scan chains 0 to 3 running through all four in order
   plane_decoder u_plane0 (

@@ -40,10 +40,35 @@ module reset_pipeline
   end
 
   // Bypass the pipeline in test mode, where the synchronizer already passes the pin
-  assign plane_rst_n = test_mode ? {PLANES{rst_sync_n}} : plane_stage;
-  assign core_early_rst_n = test_mode ? rst_sync_n : stage[RESET_DEPTH-2];
-  assign core_rst_n = test_mode ? rst_sync_n : stage[RESET_DEPTH-1];
-  assign output_rst_n = test_mode ? rst_sync_n : output_copy;
+  for (genvar p = 0; p < PLANES; p++) begin : g_plane_bypass
+    reset_bypass u_bypass (
+      .test_mode  (test_mode),
+      .pin_rst_n  (rst_sync_n),
+      .sync_rst_n (plane_stage[p]),
+      .rst_n      (plane_rst_n[p])
+    );
+  end
+
+  reset_bypass u_core_early_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_sync_n),
+    .sync_rst_n (stage[RESET_DEPTH-2]),
+    .rst_n      (core_early_rst_n)
+  );
+
+  reset_bypass u_core_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_sync_n),
+    .sync_rst_n (stage[RESET_DEPTH-1]),
+    .rst_n      (core_rst_n)
+  );
+
+  reset_bypass u_output_bypass (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_sync_n),
+    .sync_rst_n (output_copy),
+    .rst_n      (output_rst_n)
+  );
 
   // Assert the interface reset at the first edge, so that no port stays valid through the pipeline
   assign port_rst_n = rst_sync_n && core_rst_n;
