@@ -97,13 +97,14 @@ $(eval $(call eqcheck_rules,plane_decoder))
 # reset, and passes only when the bench reports that output.
 XPROP_BENCH := tests/xprop/compositor_xprop_tb.sv
 XPROP_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv
-XPROP_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_CELLS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
 XPROP_RTL = $(wildcard rtl/*/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*/*.sv))
 XPROP_FAULT_FILE := rtl/compositor/output_stage.sv
 XPROP_FAULT_EDIT := s/if \(!port_rst_n\) begin/if (1'b0) begin/
 
 # Simulate: source list, log
-xprop_sim = $(POPPY) sim -f $(1) -v $(XPROP_CELLS) -nospecify --top compositor_xprop_tb \
+xprop_sim = $(POPPY) sim -f $(1) $(addprefix -v ,$(XPROP_CELLS)) -nospecify --top compositor_xprop_tb \
 	--timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) 2>&1 | tee $(2)
 
 xprop: $(XPROP_RTL) $(XPROP_MACROS) $(XPROP_BENCH)

@@ -62,7 +62,7 @@ flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) FLA
 
 # Latency bench on the RTL
 LATENCY_BENCH := tests/latency/compositor_latency_tb.sv
-LATENCY_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/macros/icg_cell.sv
+LATENCY_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/macros/icg_cell.sv tb/macros/reset_cells.sv
 LATENCY_RTL = $(wildcard rtl/*/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/plane_decoder/*.sv rtl/compositor/*.sv))
 
 # Simulate the latency bench: folder holding sources.f, log
@@ -152,7 +152,7 @@ scan-shift-compositor: $(CELL_MODELS)/cells.f
 
 # Bench with the partition assertions bound in, and the bench in the second simulator
 BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/compositor.json')); print(' '.join(d['files'] + d['bench']['files']))")
-BENCH_MODELS := tb/macros/icg_cell.sv
+BENCH_MODELS := tb/macros/icg_cell.sv tb/macros/reset_cells.sv
 ASSERTION_CHECKER := tests/assertions/plane_decoder_assertions.sv
 BENCH_PERIOD := +period_ns=0.909
 
