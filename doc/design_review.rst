@@ -133,3 +133,8 @@ and the sign-off run.
      - Low, false timing failure
      - The tester holds both reset pins inactive while the chains shift, and the shift constraints set them constant by case analysis.
      - Flat timing and the sign-off timing in shift mode
+   * - T7
+     - Synthesis gave each test-mode reset bypass mux a hazard-free form whose consensus term joined the reset pin and the synchronized reset, so with ``test_mode`` at 0 ``rst_n`` still reached 1,261 registers and clock-gate enables structurally, and the reset crossing check failed.
+     - Medium, sign-off crossing check failed
+     - Each bypass is an inverter and an and-or cell of the kit (``reset_bypass``), which synthesis keeps as drawn, so ``test_mode`` at 0 holds the pin's product term at 0.
+     - Sign-off crossings on the routed top, the four-state reset check and the bench

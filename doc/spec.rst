@@ -923,3 +923,10 @@ partition's reset capture flop are bypassed. The tester holds ``rst_n`` and
 ``presetn`` inactive (high) while the chains shift, and the shift constraints
 set both pins constant by case analysis. Their paths are timed in the
 functional mode alone, with a bound of one ``clk`` period (909 ps).
+
+Each bypass at the top is the kit's inverter and two-by-two and-or cell
+(``reset_bypass``), not a mux that synthesis maps freely: a freely mapped mux
+may take a hazard-free form whose consensus term joins the pin and the
+synchronized reset, and ``test_mode`` at 0 would not block the pin. The
+partition's bypass of its reset capture flop stays a plain mux, since its
+``rst_n`` port is already a synchronous signal from the top's pipeline.
