@@ -37,3 +37,27 @@ Timing of the line banks rests on their typical-only view, derated by 10%, so th
 through the banks is an estimate. DRC ran the flow's KLayout deck, which counted markers only of
 the kinds that stock blocks also have. LVS traced the GDS's metal and vias to the cells' pins, with
 the banks as black boxes taken as their LEF pins. The first run's IR figure was not kept.
+
+Fourth run
+----------
+
+The reset bypass change (record of the reset bypass, commit 28091e3) added a module to the common
+RTL and changed the top's RTL, which the partition's bench runs. Synthesis gave the partition the
+same netlist, so its layout was not redone, and the whole run was repeated on the new RTL at
+commit c8a157d, without ``--record``. Its figures equal the third run's, and the record check
+passed 21 of 21 against ``runs/signoff.csv``. Excerpt of the run's summary::
+
+    PASS  bench        15 of 15 items passed, 111 s
+    PASS  coverage     3 of 3 items passed, 125 s
+    PASS  crossings    2 of 2 items passed, 178 s
+    PASS  slack        36 of 36 items passed, 255 s
+    PASS  lvs          7 of 7 items passed, 384 s
+    PASS  gatesim      24 of 24 items passed, 710 s
+    PASS  drc          3 of 3 items passed, 961 s
+    PASS  mutants      2 of 2 items passed, 965 s
+    PASS  ir           2 of 2 items passed, 1117 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS plane_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Static drop was 0.556% on VDD and 0.577% on VSS, both at the clock buffer of bank 6; the worst FF
+hold path, +7.9 ps, runs between two scan flops of the write assembler.

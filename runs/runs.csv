@@ -25,3 +25,4 @@ compositor_grid_m9_dense,2026-12-20,317532d,compositor,signoff ir,,,,0,0,,M9 alt
 compositor_grid_m7_every_period,2026-12-20,c14c075,compositor,signoff ir,27.6,0,8.5,0,0,4787,M7 pair in every band period; M8 and M9 1.9 um: IR 1.44% VDD 1.65% VSS
 compositor_signoff_2,2026-12-20,c14c075,compositor,signoff,33.2,0,8.3,0,0,4799,whole run: 26 passed; drc clean on 351 windows; levels failed (partition report wiped); crossings open
 compositor_reset_bypass,2026-12-21,28091e3,compositor,route,28.1,0,8.1,0,0,4939,reset bypass from kit cells: sign-off crossings 6 of 6 items pass
+plane_decoder_signoff_4,2026-12-21,c8a157d,plane_decoder,signoff,77.8,0,7.9,0,0,4835,whole run on the reset bypass RTL: SIGNOFF PASS; record 21 of 21
