@@ -128,6 +128,23 @@ views: $(VIEWS)/plane_decoder.lef
 
 $(BUILD)/compositor/1_floorplan.odb: $(VIEWS)/plane_decoder.lef
 
+# Top views for the hand-off, written the same way with the partition's view of each corner
+TOP_VIEWS := $(BUILD)/compositor/views
+$(TOP_VIEWS)/views.sdc: $(SDC_compositor)
+	mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(eval $(call stamp_rule,$(BUILD)/compositor/stamps/views.sha,$(BUILD)/compositor/5_final.odb $(BUILD)/compositor/final.spef flow/compositor/views.tcl $(TOP_VIEWS)/views.sdc $(VIEWS)/plane_decoder.lef $(call stage_inputs,compositor)))
+$(TOP_VIEWS)/compositor.lef: $(BUILD)/compositor/stamps/views.sha
+	export BLOCK_DIR=$(BUILD)/compositor SDC_FILE=$(TOP_VIEWS)/views.sdc NETLIST=; \
+	for corner in $(VIEW_CORNERS); do \
+	  export VIEW_CORNER=$$corner; \
+	  $(call layout,flow/compositor/views.tcl,$(BUILD)/compositor/logs/views_$$corner.log); \
+	done
+
+top-views: $(TOP_VIEWS)/compositor.lef
+.PHONY: top-views
+
 # Layouts streamed with their cells
 # KLayout reads the DEF with the kit's layer map and fills each cell from the kit's cell layouts,
 # and at the top the partition's own layout. Macros without a layout stay black boxes.
@@ -175,7 +192,7 @@ pictures: $(PICTURES)/plane_decoder.png $(PICTURES)/compositor.png
 
 # Hand-off files of both levels
 HANDOFF := $(BUILD)/handoff
-handoff: gds views
+handoff: gds views top-views
 	rm -rf $(HANDOFF)
 	for block in plane_decoder compositor; do \
 	  mkdir -p $(HANDOFF)/$$block; \
@@ -187,6 +204,8 @@ handoff: gds views
 	done
 	cp $(VIEWS)/plane_decoder.lef $(addprefix $(VIEWS)/plane_decoder_,$(addsuffix .lib,$(VIEW_CORNERS))) \
 	  $(HANDOFF)/plane_decoder/
+	cp $(TOP_VIEWS)/compositor.lef $(addprefix $(TOP_VIEWS)/compositor_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(HANDOFF)/compositor/
 	@echo "handoff: files in $(HANDOFF)"
 .PHONY: handoff
 
