@@ -205,7 +205,7 @@ each of the four return-buffer macros.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to GDS and the partition's views from a
+``make handoff`` builds both levels to GDS and the views of both levels from a
 clean checkout and copies the hand-off files into ``build/handoff/``, one
 folder for each level. ``make signoff`` runs the sign-off of both levels and
 then the project's own checks.
@@ -220,10 +220,10 @@ then the project's own checks.
      - ``compositor.gds``, with the partitions' layout merged
      - ``plane_decoder.gds``
    * - Abstract
-     - none
+     - ``compositor.lef``
      - ``plane_decoder.lef``
    * - Timing
-     - none
+     - ``compositor_ss.lib``, ``compositor_tt.lib``, ``compositor_ff.lib``
      - ``plane_decoder_ss.lib``, ``plane_decoder_tt.lib``, ``plane_decoder_ff.lib``
    * - Netlist
      - ``compositor.v``, with the partitions as cells
@@ -237,8 +237,14 @@ then the project's own checks.
 
 The ``_func`` and ``_shift`` files are the constraints of the two modes. The
 ``_written`` file holds the functional constraints as the layout's final stage
-wrote them. The hand-off has no abstract or timing view of the top, so you
-integrate the block from its GDS, netlist and SPEF. The line banks and the
+wrote them. Each timing view is written in a session that holds that corner
+alone, from the functional constraints without their driving cells, with the
+routed level's SPEF. The top's views take the partitions from their view of the
+same corner. The timing model writer warned that it leaves out exceptions
+given with ``-through`` or ``-to``. At the top those are the false path to
+``scan_out`` and the one-period bounds between ``clk`` and ``pclk``; the latter
+lie inside the block and reach no port. The models were written and read back
+by no other tool here, so their arcs were not compared with flat timing. The line banks and the
 return-buffer macros have no layout in the kit, so they are empty cells in the
 GDS, with the pins of their LEF.
 
