@@ -94,7 +94,8 @@
       "+test=workload",
       "+test=latency200",
       "+test=stalls +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=tiles +seed=13 +test_mode=1"
     ],
     "timescale": "1ns/1ps"
   },

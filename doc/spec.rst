@@ -930,3 +930,8 @@ may take a hazard-free form whose consensus term joins the pin and the
 synchronized reset, and ``test_mode`` at 0 would not block the pin. The
 partition's bypass of its reset capture flop stays a plain mux, since its
 ``rst_n`` port is already a synchronous signal from the top's pipeline.
+
+The bench's last run (``+test=tiles +seed=13 +test_mode=1``) repeats a tiles
+run with ``test_mode`` at 1 and ``scan_en`` at 0, so that every reset comes
+straight from its pin, and checks each frame against the model as in
+functional mode.

@@ -146,6 +146,12 @@ module compositor_tb;
     end
   end
 
+  // Hold test_mode high on +test_mode=1, with scan_en low, so that every reset comes straight from its pin
+  initial begin
+    int test_mode_arg;
+    if ($value$plusargs("test_mode=%d", test_mode_arg)) test_mode = test_mode_arg != 0;
+  end
+
   // Run pclk at 10 ns, offset so that its edges drift against clk
   initial begin
     #3.217;
