@@ -94,8 +94,7 @@
       "+test=workload",
       "+test=latency200",
       "+test=stalls +seed=11",
-      "+test=random +seed=12",
-      "+test=tiles +seed=13 +test_mode=1"
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -931,7 +931,9 @@ synchronized reset, and ``test_mode`` at 0 would not block the pin. The
 partition's bypass of its reset capture flop stays a plain mux, since its
 ``rst_n`` port is already a synchronous signal from the top's pipeline.
 
-The bench's last run (``+test=tiles +seed=13 +test_mode=1``) repeats a tiles
-run with ``test_mode`` at 1 and ``scan_en`` at 0, so that every reset comes
-straight from its pin, and checks each frame against the model as in
-functional mode.
+The bench's ``core_reset`` run ends with a frame in test mode: with ``rst_n``
+low it raises ``test_mode`` (``scan_en`` stays 0), so that every reset comes
+straight from its pin, checks a 512 x 16 frame against the model as in
+functional mode, and lowers ``test_mode`` again under ``rst_n``. Sign-off
+allows twelve bench runs at most, so the case is part of a run rather than a
+run of its own.

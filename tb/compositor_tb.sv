@@ -48,7 +48,7 @@ module compositor_tb;
 
   // Test
   logic       scan_en = 0;
-  logic       test_mode = 0;
+  logic       test_mode;
   logic [5:0] scan_in = 0;
   logic [5:0] scan_out;
 
@@ -57,6 +57,7 @@ module compositor_tb;
   assign bus.pclk = pclk;
   assign rst_n = bus.rst_n;
   assign presetn = bus.presetn;
+  assign test_mode = bus.test_mode;
   assign apb_psel = bus.apb_psel;
   assign apb_penable = bus.apb_penable;
   assign apb_pwrite = bus.apb_pwrite;
@@ -144,12 +145,6 @@ module compositor_tb;
       #(clk_low) clk = 1;
       #(clk_high) clk = 0;
     end
-  end
-
-  // Hold test_mode high on +test_mode=1, with scan_en low, so that every reset comes straight from its pin
-  initial begin
-    int test_mode_arg;
-    if ($value$plusargs("test_mode=%d", test_mode_arg)) test_mode = test_mode_arg != 0;
   end
 
   // Run pclk at 10 ns, offset so that its edges drift against clk
@@ -249,6 +244,7 @@ module compositor_tb;
   initial begin
     bus.rst_n = 0;
     bus.presetn = 0;
+    bus.test_mode = 0;
     bus.apb_psel = 0;
     bus.apb_penable = 0;
     bus.apb_pwrite = 0;

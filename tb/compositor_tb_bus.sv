@@ -7,6 +7,7 @@ interface compositor_tb_bus;
   logic        pclk;
   logic        rst_n;
   logic        presetn;
+  logic        test_mode;
   logic        apb_psel;
   logic        apb_penable;
   logic        apb_pwrite;

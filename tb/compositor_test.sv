@@ -1010,6 +1010,34 @@ package compositor_test_pkg;
       for (int k = 0; k < 8; k++) reset_phase_case(1, k);
       for (int k = 0; k < 8; k++) reset_phase_case(0, k);
       check_idle();
+      test_mode_case();
+      check_idle();
+    endtask
+
+    // Run a frame in test mode with scan_en low, where every reset comes straight from its pin
+    // test_mode changes only while rst_n holds the core in reset, and rst_n is released away from a clk edge.
+    task test_mode_case();
+      bus.rst_n = 0;
+      #20;
+      bus.test_mode = 1;
+      $display("[%0t] test_mode high, scan_en low", $time);
+      #20;
+      @(posedge bus.clk);
+      #0.2;
+      bus.rst_n = 1;
+      wait_core_ready();
+      full_frame(512, 16);
+      start_frame("test_mode");
+      wait_frames();
+      bus.rst_n = 0;
+      #20;
+      bus.test_mode = 0;
+      $display("[%0t] test_mode low", $time);
+      #20;
+      @(posedge bus.clk);
+      #0.2;
+      bus.rst_n = 1;
+      wait_core_ready();
     endtask
 
     // Short reset pulses at eight places in the pclk period, each followed at once by a core write
