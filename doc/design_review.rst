@@ -4,7 +4,7 @@ Sagebrush-LM design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R12 are the
 findings of that review. Rows S1 to S4 are the findings of the second review,
-made after the architecture changed. Rows T1 to T6 are design faults that the
+made after the architecture changed. Rows T1 to T7 are design faults that the
 project's own tests found later. Every fix is part of the specification.
 
 Bench runs are named by their ``test=`` plusarg. All twelve bench runs pass in
@@ -137,4 +137,4 @@ and the sign-off run.
      - Synthesis gave each test-mode reset bypass mux a hazard-free form whose consensus term joined the reset pin and the synchronized reset, so with ``test_mode`` at 0 ``rst_n`` still reached 1,261 registers and clock-gate enables structurally, and the reset crossing check failed.
      - Medium, sign-off crossing check failed
      - Each bypass is an inverter and an and-or cell of the kit (``reset_bypass``), which synthesis keeps as drawn, so ``test_mode`` at 0 holds the pin's product term at 0.
-     - Sign-off crossings on the routed top, the four-state reset check and the bench
+     - Sign-off crossings on the routed top, the four-state reset check, and the test-mode frame of ``test=core_reset``, which a bypass stuck in functional mode fails

@@ -69,3 +69,63 @@ hold slack                 +29.0 ps        +8.3 ps
 The mean clock arrival at the top's registers was 385 ps at SS, with a register skew of 20.4 ps, a
 port skew of 6.8 ps and a clock slew of 32 ps. The static drop was 1.64%, and the top's own power
 45.5 mW.
+
+Third whole run
+---------------
+
+The third whole run judged the top laid out again with the reset bypass built from kit cells
+(record of the reset bypass, RTL of commit 28091e3), after the partition's fourth run had passed
+on the same RTL. It ran with ``--record`` at commit c8a157d and ended ``SIGNOFF PASS``. Excerpt
+of its summary::
+
+    PASS  bench        16 of 16 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 184 s
+    PASS  gatesim      24 of 24 items passed, 564 s
+    PASS  mutants      2 of 2 items passed, 893 s
+    PASS  crossings    5 of 5 items passed, 1127 s
+    PASS  lvs          7 of 7 items passed, 1257 s
+    PASS  slack        39 of 39 items passed, 1549 s
+    PASS  ir           2 of 2 items passed, 1852 s
+    PASS  clocks       16 of 16 items passed, 1984 s
+    PASS  drc          3 of 3 items passed, 3591 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS compositor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================  ==============  ==============
+Figure                     SS              FF
+=========================  ==============  ==============
+setup slack                +50.4 ps        +280.2 ps
+hold slack                 +28.2 ps        +7.5 ps
+=========================  ==============  ==============
+
+The worst setup path runs between two stages of the blend cascade; the worst FF hold path between
+two scan flops of the core registers. The static drop was 1.45% on VDD and 1.67% on VSS, both at
+return-buffer register files. The port register skew of ``clk`` was 6.3 ps at SS and the clock
+slew at the registers 31.7 ps. Four mutants of 30 survived and one was proved equivalent (26 of
+30 caught); of the control draw 19 of 20 were caught. Line coverage was 1,227 of 1,227 and branch
+coverage 452 of 453; the one branch not taken was the partition's test-mode reset bypass. The
+power check read 300.6 mW on the workload run at TT, against 45.5 mW in the second run; see the
+fourth run for the cause.
+
+Fourth whole run
+----------------
+
+The bench's ``core_reset`` run gained a frame in test mode (commit edb5384), which catches the
+reset-bypass mutant that had survived. The layout did not change. To save time the partition's
+fifth run and this run were started together, and this run failed one check::
+
+    PASS  drc          3 of 3 items passed, 4441 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail plane_decoder: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL compositor (not signed off): 28 passed; failed: levels
+
+The partition's run had emptied its report folder when this run started, and passed only later.
+The same gap explains the power figures: this run read 45.9 mW, the top's own cells and register
+files (39.9 mW in its instance table) with the partitions counted at nothing, as in the second
+run, whose partition report had been wiped. The third run, which found the partition's report in
+place, read 300.6 mW, which holds the four partitions at the power of their own run (63.7 mW
+each, 254.7 mW together). The remaining 6 mW between the sum and 300.6 mW was not traced. Its
+``--record`` wrote the 45.9 mW figure to ``runs/signoff.csv``; the fifth run, made alone after the
+partition's, wrote the figures again. The partition runs first and the top after it, as ``make
+signoff`` does.

@@ -61,3 +61,15 @@ passed 21 of 21 against ``runs/signoff.csv``. Excerpt of the run's summary::
 
 Static drop was 0.556% on VDD and 0.577% on VSS, both at the clock buffer of bank 6; the worst FF
 hold path, +7.9 ps, runs between two scan flops of the write assembler.
+
+Fifth run
+---------
+
+The bench's ``core_reset`` run gained a frame in test mode (commit edb5384), so the whole run was
+repeated on the same layout at that commit, without ``--record``. It ended
+``SIGNOFF PASS plane_decoder: 29 passed`` with the record check 21 of 21. Branch coverage rose
+from 99.5% to 208 of 208, since the partition's test-mode reset bypass is now taken; lines were
+545 of 545. Mutants: 28 of 30 caught, one more proved equivalent, and 18 of 20 of the control
+draw. The four survivors are ``frame_done`` inverted in the pixel output, the frame-start clear
+of the header store's decode pointer, the reset of the feed FIFO's valid flag, and the valid
+qualifier of the frame setup's register decode.

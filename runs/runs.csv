@@ -26,3 +26,6 @@ compositor_grid_m7_every_period,2026-12-20,c14c075,compositor,signoff ir,27.6,0,
 compositor_signoff_2,2026-12-20,c14c075,compositor,signoff,33.2,0,8.3,0,0,4799,whole run: 26 passed; drc clean on 351 windows; levels failed (partition report wiped); crossings open
 compositor_reset_bypass,2026-12-21,28091e3,compositor,route,28.1,0,8.1,0,0,4939,reset bypass from kit cells: sign-off crossings 6 of 6 items pass
 plane_decoder_signoff_4,2026-12-21,c8a157d,plane_decoder,signoff,77.8,0,7.9,0,0,4835,whole run on the reset bypass RTL: SIGNOFF PASS; record 21 of 21
+compositor_signoff_3,2026-12-21,c8a157d,compositor,signoff,50.4,0,7.5,0,0,4951,whole run with --record: SIGNOFF PASS; IR 1.45% VDD 1.67% VSS
+plane_decoder_signoff_5,2026-12-21,edb5384,plane_decoder,signoff,77.8,0,7.9,0,0,4835,whole run with the test-mode bench case: SIGNOFF PASS; branches 208 of 208
+compositor_signoff_4,2026-12-21,edb5384,compositor,signoff,50.4,0,7.5,0,0,4951,whole run started with the partition's: levels failed (partition report absent at start); power 45.9 mW without the partitions
