@@ -27,3 +27,26 @@ The report gives the count of the reset pins' crossings that its [[crossing]] en
 their endpoints, so the twelve were not listed one by one. The sign-off bench passed 16 of 16 items on
 the new RTL, the four-state reset check passed (no unknown control output in 400 cycles), and the
 latency check read 18 cycles.
+
+The project's own checks then ran on the rebuilt top and the partition (``make own-checks``) and
+passed 15 of 15::
+
+    clock trunks: FIGURE trunk_nets 19 missed 0 longest_stub_um 0.70
+    clock trunks: FIGURE trunk_nets 121 missed 0 longest_stub_um 0.92
+    reserved M7: FIGURE shapes_in_bands 0 (0 wires, 0 vias, 0 straps, 0 pins, 0 fills) reserved_pct 33.41 bands_without_obstruction 0
+    flat timing func ss: FIGURE setup_ps 43.4 hold_ps 26.4 insertion_ps 409.8 skew_ps 68.9
+    flat timing func ff: FIGURE setup_ps 283.0 hold_ps 8.1 insertion_ps 243.8 skew_ps 40.0
+    flat timing shift ss: FIGURE setup_ps 666.7 hold_ps 26.4 insertion_ps 409.8 skew_ps 68.9
+    flat timing shift ff: FIGURE setup_ps 788.2 hold_ps 8.1 insertion_ps 243.8 skew_ps 40.0
+    slvt share: FIGURE slvt_pct 0.69 limit 25.00
+    slvt share: FIGURE slvt_pct 2.21 limit 25.00
+    channels: FIGURE widest_channel_um 11.556 limit 12.000
+    FIGURE bank_read_to_output_cycles 18
+    FIGURE scan_chain_flops 7253 expected 7253
+    FIGURE scan_chain_flops 36280 expected 36280
+    own checks: failed:
+    15 passed, 0 failed
+
+The clock trunk count of the top rose from 102 to 121 nets; the check found every one on M6-M7.
+The assertion run and the second simulator ran the bench of that commit, before the test-mode
+frame was added; after it, both passed their twelve runs again.

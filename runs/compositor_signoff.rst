@@ -129,3 +129,27 @@ each, 254.7 mW together). The remaining 6 mW between the sum and 300.6 mW was no
 ``--record`` wrote the 45.9 mW figure to ``runs/signoff.csv``; the fifth run, made alone after the
 partition's, wrote the figures again. The partition runs first and the top after it, as ``make
 signoff`` does.
+
+Fifth whole run
+---------------
+
+The fifth run, at commit edb5384 with ``--record``, was started alone after the partition's fifth
+run had passed, on the same layout as the third and fourth. It ended ``SIGNOFF PASS``::
+
+    PASS  coverage     3 of 3 items passed, 115 s
+    PASS  bench        16 of 16 items passed, 120 s
+    PASS  gatesim      24 of 24 items passed, 453 s
+    PASS  power        4 of 4 items passed, 1059 s
+    PASS  slack        39 of 39 items passed, 1276 s
+    PASS  lvs          7 of 7 items passed, 1441 s
+    PASS  ir           2 of 2 items passed, 2067 s
+    PASS  drc          3 of 3 items passed, 3228 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS compositor: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack, drop and clock figures equal the third run's (+50.4 ps setup at SS, +7.5 ps hold at FF,
+1.45% and 1.67% drop). Coverage reached 1,227 of 1,227 lines and 453 of 453 branches, and the
+mutants 27 of 30 (one more proved equivalent) and 19 of 20 of the control draw: the reset-bypass
+mutant is now caught by the test-mode frame. The power figure was 300.6 mW, with the partitions'
+own runs counted.

@@ -29,3 +29,4 @@ plane_decoder_signoff_4,2026-12-21,c8a157d,plane_decoder,signoff,77.8,0,7.9,0,0,
 compositor_signoff_3,2026-12-21,c8a157d,compositor,signoff,50.4,0,7.5,0,0,4951,whole run with --record: SIGNOFF PASS; IR 1.45% VDD 1.67% VSS
 plane_decoder_signoff_5,2026-12-21,edb5384,plane_decoder,signoff,77.8,0,7.9,0,0,4835,whole run with the test-mode bench case: SIGNOFF PASS; branches 208 of 208
 compositor_signoff_4,2026-12-21,edb5384,compositor,signoff,50.4,0,7.5,0,0,4951,whole run started with the partition's: levels failed (partition report absent at start); power 45.9 mW without the partitions
+compositor_signoff_5,2026-12-21,edb5384,compositor,signoff,50.4,0,7.5,0,0,4951,whole run alone after the partition's, with --record: SIGNOFF PASS; mutants 27/30 and 19/20; branches 453 of 453

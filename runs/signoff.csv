@@ -6,19 +6,19 @@ compositor,bench_pixels_per_kcycle_200_end_ns,17368
 compositor,bench_pixels_per_kcycle_200_start_ns,5845
 compositor,bench_pixels_per_kcycle_end_ns,20385
 compositor,bench_pixels_per_kcycle_start_ns,5492
-compositor,cell_area_um2,4798.92
+compositor,cell_area_um2,4950.76
 compositor,core_area_um2,38769.9
 compositor,die_area_um2,170099
-compositor,excepted_endpoints,4810
+compositor,excepted_endpoints,428
 compositor,exceptions,17
-compositor,hold_slack_ns,0.008325
+compositor,hold_slack_ns,0.007518
 compositor,max_delays_ns,0.909
 compositor,period_ns,0.909
-compositor,power_mw,45.5074
-compositor,setup_slack_ns,0.033183
-compositor,synth_cells,21947
-compositor,timed_endpoints,31456
-compositor,wire_length_um,340120
+compositor,power_mw,300.588
+compositor,setup_slack_ns,0.050433
+compositor,synth_cells,21409
+compositor,timed_endpoints,31446
+compositor,wire_length_um,340596
 plane_decoder,bench_cycles,23122
 plane_decoder,bench_pixels_per_kcycle,1000
 plane_decoder,bench_pixels_per_kcycle_200,969
