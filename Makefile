@@ -256,6 +256,34 @@ signoff: signoff-levels
 	exit $$(( status | levels ))
 .PHONY: signoff signoff-levels
 
+# Split a setup difference of the top by cause
+# Times one path of the routed top four ways: the partitions as their Liberty view or as their routed
+# netlist with its SPEF, each with the top's SPEF from the final layout stage and with sign-off's own
+# extraction. Run it after make signoff, which leaves sign-off's SPEF in its folder. The path defaults
+# to the worst setup path of release 1.1 (record compositor_flat_gap).
+SPLIT_SIGNOFF_SPEF ?= $(BUILD)/signoff/compositor/parasitics/SS.spef
+SPLIT_FROM ?= u_blend_cascade.g_level[3].g_delay.delay[5][25]$$_DFF_P_/CLK
+SPLIT_TO ?= u_blend_cascade.g_level[3].u_stage.first_term[1][14]$$_DFF_P_/D
+SPLIT_REPORTS := $(BUILD)/reports/path_split
+path-split: views
+	mkdir -p $(SPLIT_REPORTS)
+	export SPLIT_CORNER=SS SPLIT_TOP_NETLIST=$(BUILD)/compositor/final.v \
+	  SPLIT_PARTITION_VIEW=$(VIEWS)/plane_decoder_ss.lib SPLIT_PARTITION_LEF=$(VIEWS)/plane_decoder.lef \
+	  SPLIT_PARTITION_NETLIST=$(BUILD)/plane_decoder/final.v SPLIT_PARTITION_SPEF=$(BUILD)/plane_decoder/final.spef \
+	  SPLIT_PARTITIONS="$(PARTITIONS)" SPLIT_SDC=constraints/compositor_func.sdc \
+	  SPLIT_FROM='$(SPLIT_FROM)' SPLIT_TO='$(SPLIT_TO)'; \
+	for reading in view flat; do \
+	  for extraction in layout signoff; do \
+	    spef=$(BUILD)/compositor/final.spef; \
+	    if [ $$extraction = signoff ]; then spef=$(SPLIT_SIGNOFF_SPEF); fi; \
+	    export SPLIT_PARTITION=$$reading SPLIT_TOP_SPEF=$$spef SPLIT_REPORT=$(SPLIT_REPORTS)/$${reading}_$$extraction.rpt; \
+	    $(call layout,scripts/path_split.tcl,$(SPLIT_REPORTS)/$${reading}_$$extraction.log) || exit 1; \
+	    grep -q 'FIGURE slack_ps' $(SPLIT_REPORTS)/$${reading}_$$extraction.log || exit 1; \
+	  done; \
+	done
+	grep -h 'FIGURE' $(SPLIT_REPORTS)/*.log
+.PHONY: path-split
+
 all: place-compositor
 .PHONY: all
 
