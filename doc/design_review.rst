@@ -214,6 +214,11 @@ and the sign-off run.
      - Low, process
      - CI adds coverage at both levels and mutants at the partition, and runs its steps in four lanes side by side (layout, bench, partition mutants, top mutants), each with a fixed thread count.
      - ``make ci``
+   * - C15
+     - Release 1.1's top sign-off read +34.9 ps of setup at SS and flat timing +23.0 ps, on one path wholly in the top behind its pipe gate. The 11.9 ps were not split in the release record.
+     - Low, both positive
+     - None. Timed four ways, the partition's view and its routed netlist give the same slack with the same SPEF, so the whole difference is the top's extraction: 63.1 pF of wire capacitance from the final layout stage against 58.0 pF in sign-off's. Flat timing stays the binding figure.
+     - ``make path-split`` (record ``compositor_flat_gap``), own check ``flat-timing``
    * - G1
      - At the workload each bank sees about 11% of the clock edges, so bank gating alone would take a partition from 63.7 to about 42.6 mW and the top to about 216 mW. Power goals of 48 and 230 mW would test neither the return buffer nor any other item.
      - High, targets met without the work

@@ -388,7 +388,11 @@ Hand-off package lists every file.
 
 Each timing view is written in a session that holds that corner alone, from the
 functional constraints without their driving cells, with the routed level's
-SPEF. The top's views take the partitions from their view of the same corner.
+SPEF. With several corners loaded, the fast view would take the slow corner's
+clock-to-output delays and hide hold misses at the top. The partition's views
+of release 1.1, written again from the release layouts at commit 73f227c,
+give ``pix_valid`` a clock-to-output delay of 301.2 ps at SS, 218.7 ps at TT
+and 170.8 ps at FF at the smallest load, each its own corner's. The top's views take the partitions from their view of the same corner.
 The timing model writer leaves out exceptions given with ``-through`` or
 ``-to``. At the top those are the false path to ``scan_out`` and the
 one-period bounds between ``clk`` and ``pclk``, which lie inside the block and
@@ -525,8 +529,12 @@ to ``u_blend_cascade.g_level[3].u_stage.first_term[1][14]``, which lies wholly
 in the top, so no partition arc is on it. Flat timing gives the path a data
 arrival 11.6 ps later (1,219.4 against 1,207.8 ps). In release 1.0 the same
 kind of difference (7.0 ps) came almost wholly from the parasitics, the
-layout's extraction against sign-off's. For release 1.1 the split was not
-measured. Flat timing stays the figure that binds.
+layout's extraction against sign-off's. In release 1.1 it came wholly from
+them: timed with the same SPEF, the partition's view and its routed netlist
+give the same slack to 0.1 ps, and the top's SPEF from the final layout stage
+holds 63.1 pF of wire capacitance against 58.0 pF in sign-off's extraction
+(record ``compositor_flat_gap``, ``make path-split``). Flat timing stays the
+figure that binds.
 
 
 Hand-off package
