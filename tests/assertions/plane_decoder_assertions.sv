@@ -81,12 +81,17 @@ module feed_router_assertions (
 
 endmodule
 
-// Check that the header store never refuses a header beat
+// Check that the header store never refuses a header beat, that it takes an upper half only on the
+// cycle after a lower half, and that a frame starts with it empty
+// These are the rules of use that the header store's equivalence proofs assume (tests/mutants).
 module header_store_assertions (
   input logic       clk,
   input logic       rst_n,
+  input logic       frame_go,
   input logic       write_low,
+  input logic       write_high,
   input logic [4:0] write_pointer,
+  input logic [4:0] parse_pointer,
   input logic [4:0] decode_pointer,
   input logic       parse_take,
   input logic       parse_available,
@@ -94,11 +99,18 @@ module header_store_assertions (
   input logic       decode_available
 );
 
+  logic last_write_low = 1'b0;
+
   always_ff @(posedge clk) begin
+    last_write_low <= write_low;
     if (rst_n) begin
+      assert (!(write_high && !last_write_low))
+        else $error("header store: an upper half was written without a lower half on the cycle before");
       assert (!(write_low && (write_pointer - decode_pointer) == 5'd16));
       assert (!(parse_take && !parse_available));
       assert (!(decode_take && !decode_available));
+      assert (!(frame_go && (write_pointer != decode_pointer || parse_pointer != decode_pointer || write_low || write_high)))
+        else $error("header store: a frame started with headers in the store or a header half being written");
     end
   end
 
