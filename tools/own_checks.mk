@@ -435,10 +435,11 @@ patched_workload = $(call assertions_build,$(1),$(patsubst rtl/%,$(1)/rtl/%,$(BE
 	$(1)/obj/Vcompositor_tb +test=workload $(2) $(BENCH_PERIOD)
 
 # Let the header requester reserve four entries more than the store holds, then send each beat's upper half
-# two cycles after its lower half, then hold the line bank gates open, then close the partition pipe gate in
+# two cycles after its lower half, then let the header store take a frame start while it holds headers,
+# then hold the line bank gates open, then close the partition pipe gate in
 # mid-frame, then open it one cycle late at a frame start, then keep the top pipe gate open after a frame.
-# The split-beat and mid-frame runs go on past the first failed assertion, so that both the feed port and
-# the feed router check, and both the in-flight and the open-edge check of the pipe gate, are seen to fail.
+# The split-beat and mid-frame runs go on past the first failed assertion, so that the feed port, the feed
+# router and the header store's half check, and both the in-flight and the open-edge check of the pipe gate, are seen to fail.
 negative-assertions:
 	$(call patched_rtl,$(NEGATIVE)/assertions,tests/assertions/header_overbooking.patch)
 	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions),$(NEGATIVE)/assertions/run.log,'Assertion failed')
@@ -446,6 +447,10 @@ negative-assertions:
 	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_split_beat,+verilator+error+limit+1000),$(NEGATIVE)/assertions_split_beat/run.log,'feed router: a header beat')
 	grep -q -e 'feed port: a beat' $(NEGATIVE)/assertions_split_beat/run.log || \
 	  { echo "negative: the feed port check did not fail on split beats"; exit 1; }
+	grep -q -e 'header store: an upper half' $(NEGATIVE)/assertions_split_beat/run.log || \
+	  { echo "negative: the header store's half check did not fail on split beats"; exit 1; }
+	$(call patched_rtl,$(NEGATIVE)/assertions_frame_start,tests/assertions/frame_start_not_empty.patch)
+	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_frame_start),$(NEGATIVE)/assertions_frame_start/run.log,'header store: a frame started with headers in the store')
 	$(call patched_rtl,$(NEGATIVE)/assertions_gate_held_open,tests/assertions/gate_held_open.patch)
 	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_gate_held_open),$(NEGATIVE)/assertions_gate_held_open/run.log,'line bank gate u_gate: clock edge while its stated enable was low')
 	$(call patched_rtl,$(NEGATIVE)/assertions_pipe_drain,tests/assertions/pipe_drain_from_start.patch)
@@ -482,3 +487,54 @@ own-checks-negative:
 	test $$failed -eq 0
 
 .PHONY: $(addprefix negative-,$(OWN_NEGATIVES)) own-checks-negative
+
+# Mutant equivalence of the feed distributor (tests/mutants/proofs.mk)
+# The reference is the original RTL as the synthesis tool's reader writes it; the candidate is the
+# synthesized netlist of a patched copy, whose own synthesis self-check must report it proved. The
+# checker then shows that every power-up of the patched netlist behaves as the original RTL.
+FEED_DISTRIBUTOR_RTL := rtl/compositor/compositor_pkg.sv rtl/compositor/feed_distributor.sv
+EQ_JOB_LIBS_cells = $(subst $(checks_space),$(checks_comma) ,$(strip $(EQ_LIBS)))
+
+# Folder name, patch, expected verdict (EQUIVALENT or NOT-EQUIVALENT)
+define feed_distributor_proof
+	rm -rf $(MUTANT_PROOFS)/$(1)
+	mkdir -p $(MUTANT_PROOFS)/$(1)/patched $(MUTANT_PROOFS)/$(1)/inputs
+	cp -r rtl $(MUTANT_PROOFS)/$(1)/patched/
+	patch -s -d $(MUTANT_PROOFS)/$(1)/patched -p1 < $(2)
+	$(GATESYN) ref --top feed_distributor -o $(MUTANT_PROOFS)/$(1)/inputs/reference.v $(FEED_DISTRIBUTOR_RTL) \
+	  > $(MUTANT_PROOFS)/$(1)/reference.log 2>&1
+	$(GATESYN) --top feed_distributor $(addprefix --lib ,$(EQ_LIBS)) --threads $(CHECK_THREADS) --same-polarity \
+	  -o $(MUTANT_PROOFS)/$(1)/inputs/mutant.v $(addprefix $(MUTANT_PROOFS)/$(1)/patched/,$(FEED_DISTRIBUTOR_RTL)) \
+	  > $(MUTANT_PROOFS)/$(1)/synthesis.log 2>&1
+	grep -q 'PROOF-001.*proved' $(MUTANT_PROOFS)/$(1)/synthesis.log || \
+	  { echo "mutant proof $(1): FAIL: synthesis did not prove the patched netlist equal to the patched RTL"; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/mutant.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'feed_distributor'"; \
+	  echo "verilog_design2_top: 'feed_distributor'"; \
+	  echo "liberty_files: [$(EQ_JOB_LIBS_cells)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "threads: $(CHECK_THREADS)"; \
+	  echo "budget_wall_s: 600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(MUTANT_PROOFS)/$(1)/job.yaml
+	cd "$$(realpath $(MUTANT_PROOFS)/$(1))" && { status=0; $(EQCHECK) --config job.yaml > proof.log 2>&1 || status=$$?; echo "exit $$status" >> proof.log; }
+	@if grep -q 'Verdict: $(3) ' $(MUTANT_PROOFS)/$(1)/proof.log; then \
+	  echo "mutant proof $(1): PASS: $(3), as expected"; grep -m1 'Verdict:' $(MUTANT_PROOFS)/$(1)/proof.log; \
+	else \
+	  echo "mutant proof $(1): FAIL: expected $(3), log ends:"; tail -n 3 $(MUTANT_PROOFS)/$(1)/proof.log; exit 1; \
+	fi
+endef
+
+proof-compositor_21:
+	$(call feed_distributor_proof,compositor_21,tests/mutants/compositor_21.patch,EQUIVALENT)
+
+negative-proof-feed_distributor:
+	$(call feed_distributor_proof,feed_distributor_negative,tests/mutants/feed_distributor_negative.patch,NOT-EQUIVALENT)
+
+.PHONY: proof-compositor_21 negative-proof-feed_distributor
