@@ -81,8 +81,9 @@ module feed_router_assertions (
 
 endmodule
 
-// Check that the header store never refuses a header beat, that it takes an upper half only on the
-// cycle after a lower half, and that a frame starts with it empty
+// Check that the header store never refuses a header beat, that it takes one half a cycle and an
+// upper half only on the cycle after a lower half taken out of reset, and that a frame starts with it
+// empty
 // These are the rules of use that the header store's equivalence proofs assume (tests/mutants).
 module header_store_assertions (
   input logic       clk,
@@ -102,10 +103,12 @@ module header_store_assertions (
   logic last_write_low = 1'b0;
 
   always_ff @(posedge clk) begin
-    last_write_low <= write_low;
+    last_write_low <= write_low && rst_n;
     if (rst_n) begin
+      assert (!(write_low && write_high))
+        else $error("header store: both halves were written in one cycle");
       assert (!(write_high && !last_write_low))
-        else $error("header store: an upper half was written without a lower half on the cycle before");
+        else $error("header store: an upper half was written without a lower half out of reset on the cycle before");
       assert (!(write_low && (write_pointer - decode_pointer) == 5'd16));
       assert (!(parse_take && !parse_available));
       assert (!(decode_take && !decode_available));
