@@ -435,7 +435,8 @@ patched_workload = $(call assertions_build,$(1),$(patsubst rtl/%,$(1)/rtl/%,$(BE
 	$(1)/obj/Vcompositor_tb +test=workload $(2) $(BENCH_PERIOD)
 
 # Let the header requester reserve four entries more than the store holds, then send each beat's upper half
-# two cycles after its lower half, then let the header store take a frame start while it holds headers,
+# two cycles after its lower half, then let the header store take both halves in one cycle, then let it take
+# a frame start while it holds headers,
 # then hold the line bank gates open, then close the partition pipe gate in
 # mid-frame, then open it one cycle late at a frame start, then keep the top pipe gate open after a frame.
 # The split-beat and mid-frame runs go on past the first failed assertion, so that the feed port, the feed
@@ -449,6 +450,8 @@ negative-assertions:
 	  { echo "negative: the feed port check did not fail on split beats"; exit 1; }
 	grep -q -e 'header store: an upper half' $(NEGATIVE)/assertions_split_beat/run.log || \
 	  { echo "negative: the header store's half check did not fail on split beats"; exit 1; }
+	$(call patched_rtl,$(NEGATIVE)/assertions_halves_together,tests/assertions/header_halves_together.patch)
+	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_halves_together),$(NEGATIVE)/assertions_halves_together/run.log,'header store: both halves were written in one cycle')
 	$(call patched_rtl,$(NEGATIVE)/assertions_frame_start,tests/assertions/frame_start_not_empty.patch)
 	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_frame_start),$(NEGATIVE)/assertions_frame_start/run.log,'header store: a frame started with headers in the store')
 	$(call patched_rtl,$(NEGATIVE)/assertions_gate_held_open,tests/assertions/gate_held_open.patch)
