@@ -289,6 +289,7 @@ all: place-compositor
 
 include tools/checks.mk
 include tools/own_checks.mk
+include tests/mutants/proofs.mk
 
 # Continuous integration
 ci:

@@ -190,6 +190,13 @@ mutant_lane() {
     --out "$OUT/signoff/$level.mutants" -j "$threads"
 }
 
+# Partition mutant lane, then the formal proofs of surviving mutants and their negative runs
+partition_mutant_lane() {
+  mutant_lane plane_decoder "$1"
+  step mutant-proofs $CI_MAKE mutant-proofs CHECK_THREADS="$1"
+  step mutant-proofs-fault $CI_MAKE negative-mutant-proofs CHECK_THREADS="$1"
+}
+
 # Start one lane once the running lanes leave room for its threads
 declare -A lane_name lane_threads
 busy=0
@@ -226,7 +233,7 @@ start_time=$SECONDS
 start_lane "$CI_THREADS" layout build_lane
 start_lane "$CI_TOP_MUTANT_THREADS" mutants-compositor mutant_lane compositor "$CI_TOP_MUTANT_THREADS"
 start_lane "$CI_PARTITION_MUTANT_THREADS" mutants-plane_decoder \
-  mutant_lane plane_decoder "$CI_PARTITION_MUTANT_THREADS"
+  partition_mutant_lane "$CI_PARTITION_MUTANT_THREADS"
 start_lane "$CI_BENCH_THREADS" bench bench_lane
 while [ "${#lane_name[@]}" -gt 0 ]; do
   end_lane
