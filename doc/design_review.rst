@@ -198,7 +198,7 @@ and the sign-off run.
      - Partition mutant 24 removes the frame-start clear that the header store's write, parse and decode pointers and its width error share. It cannot show at the compositor's ports. A frame starts only after a reset or after a frame whose every fetched header was parsed and decoded, so the pointers are equal and no header half is arriving, and the store uses only pointer differences. A mutant that removes only the decode pointer's clear is caught by ``test=windows``.
      - None, equivalent at the compositor's ports
      - None
-     - Reading of ``header_store``, ``tile_requester`` and ``residual_unpacker``, and the bench's header fetch count in every frame. A shadow simulation found equal pointers and no header write at all 628 frame starts of the twelve runs. No formal proof.
+     - Reading of ``header_store``, ``tile_requester`` and ``residual_unpacker``, and the bench's header fetch count in every frame. A shadow simulation found equal pointers and no header write at all 628 frame starts of the twelve runs. No formal proof in release 1.0; the same mutant (26 in release 1.1) is proved equivalent under the header store's rules of use (row C16).
    * - C12
      - Partition mutant 105 writes ``payload_base`` on a configuration beat with ``cfg_valid`` low. Address 3 or 4 with valid low occurs only in the cycle after a core reset edge that falls in those words of a stream, and every ``frame_start`` follows a complete ten-word stream, which rewrites the word first. It cannot show at the compositor's ports.
      - None, equivalent at the compositor's ports
@@ -219,6 +219,16 @@ and the sign-off run.
      - Low, both positive
      - None. Timed four ways, the partition's view and its routed netlist give the same slack with the same SPEF, so the whole difference is the top's extraction: 63.1 pF of wire capacitance from the final layout stage against 58.0 pF in sign-off's. Flat timing stays the binding figure.
      - ``make path-split`` (record ``compositor_flat_gap``), own check ``flat-timing``
+   * - C16
+     - Release 1.1 left the partition's mutant 26 and the top's mutants 21 and 93 as equivalent by reading. 26 and 93 are equivalent only where the header store is used as the partition uses it, and the rules of that use were partly unchecked: no check saw a frame start with headers in the store, or both halves written in one cycle.
+     - Low, survivors without proof
+     - None in the design. The assertion run checks every rule of use at each header store, and formal proofs show the three mutants equivalent (26 and 93 under those rules, with the clock gates' test enable low).
+     - ``make mutant-proofs`` and ``make negative-mutant-proofs`` in CI, the assertion run and its negative runs (record ``mutant_proofs``)
+   * - C17
+     - Sign-off's own proof settled the partition's mutant 20 as equivalent in the release run and in one CI trial, and left it a survivor in a later CI trial and a later mutant run of the same RTL and bench, so the partition's mutant figure moves between 93.3% and 90%.
+     - Low, the figure stays above the bar of 85%
+     - None; the cause inside sign-off was not found. The mutant is equivalent by reading (``busy`` holds the pipe gate open whenever the dropped bit alone is set).
+     - Sign-off mutants at the partition; not covered by an own proof
    * - G1
      - At the workload each bank sees about 11% of the clock edges, so bank gating alone would take a partition from 63.7 to about 42.6 mW and the top to about 216 mW. Power goals of 48 and 230 mW would test neither the return buffer nor any other item.
      - High, targets met without the work
