@@ -136,9 +136,28 @@ module pixel_output_assertions (
 
 endmodule
 
+// Check that no frame ends while a frame start is being delayed
+// This is the rule of use that the proof of the pipe gate's starting term assumes (tests/mutants).
+module frame_setup_assertions (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       frame_done,
+  input logic [3:0] go_delay
+);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(frame_done && go_delay != 4'd0))
+        else $error("frame setup: frame_done while a frame start was being delayed");
+    end
+  end
+
+endmodule
+
 // Bind the checks into every partition
 bind bank_scheduler bank_scheduler_assertions u_bank_scheduler_assertions (.*);
 bind feed_fifo feed_fifo_assertions u_feed_fifo_assertions (.*);
 bind feed_router feed_router_assertions u_feed_router_assertions (.*);
 bind header_store header_store_assertions u_header_store_assertions (.*);
+bind frame_setup frame_setup_assertions u_frame_setup_assertions (.*);
 bind pixel_output pixel_output_assertions u_pixel_output_assertions (.*);
