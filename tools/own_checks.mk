@@ -436,7 +436,7 @@ patched_workload = $(call assertions_build,$(1),$(patsubst rtl/%,$(1)/rtl/%,$(BE
 
 # Let the header requester reserve four entries more than the store holds, then send each beat's upper half
 # two cycles after its lower half, then let the header store take both halves in one cycle, then let it take
-# a frame start while it holds headers,
+# a frame start while it holds headers, then let the frame setup take frame_go as a frame end,
 # then hold the line bank gates open, then close the partition pipe gate in
 # mid-frame, then open it one cycle late at a frame start, then keep the top pipe gate open after a frame.
 # The split-beat and mid-frame runs go on past the first failed assertion, so that the feed port, the feed
@@ -454,6 +454,8 @@ negative-assertions:
 	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_halves_together),$(NEGATIVE)/assertions_halves_together/run.log,'header store: both halves were written in one cycle')
 	$(call patched_rtl,$(NEGATIVE)/assertions_frame_start,tests/assertions/frame_start_not_empty.patch)
 	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_frame_start),$(NEGATIVE)/assertions_frame_start/run.log,'header store: a frame started with headers in the store')
+	$(call patched_rtl,$(NEGATIVE)/assertions_frame_done,tests/assertions/frame_done_during_start.patch)
+	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_frame_done),$(NEGATIVE)/assertions_frame_done/run.log,'frame setup: frame_done while a frame start was being delayed')
 	$(call patched_rtl,$(NEGATIVE)/assertions_gate_held_open,tests/assertions/gate_held_open.patch)
 	$(call expect_failure,$(call patched_workload,$(NEGATIVE)/assertions_gate_held_open),$(NEGATIVE)/assertions_gate_held_open/run.log,'line bank gate u_gate: clock edge while its stated enable was low')
 	$(call patched_rtl,$(NEGATIVE)/assertions_pipe_drain,tests/assertions/pipe_drain_from_start.patch)
