@@ -30,6 +30,26 @@ define header_store_proof
 	cd $(MUTANT_PROOFS)/$(1) && { status=0; timeout $(PROOF_TIMEOUT_S) sby -f proof.sby > proof.log 2>&1 || status=$$?; echo "exit $$status" >> proof.log; }
 endef
 
+# Prove the frame setup's pipe-gate terms against a patched copy: name, patch, induction depth in steps
+FRAME_SETUP_PROOF_FILES := rtl/common/clock_gate.sv tb/macros/icg_cell.sv \
+	tests/mutants/frame_setup_starting.sv tests/mutants/frame_setup_formal.sv
+define frame_setup_proof
+	rm -rf $(MUTANT_PROOFS)/$(1)
+	mkdir -p $(MUTANT_PROOFS)/$(1)/patched
+	cp -r rtl $(MUTANT_PROOFS)/$(1)/patched/
+	patch -s -d $(MUTANT_PROOFS)/$(1)/patched -p1 < $(2)
+	sed -e 's/^module frame_setup\b/module frame_setup_mutant/' \
+	  $(MUTANT_PROOFS)/$(1)/patched/rtl/plane_decoder/frame_setup.sv > $(MUTANT_PROOFS)/$(1)/mutant.sv
+	cp rtl/plane_decoder/frame_setup.sv $(MUTANT_PROOFS)/$(1)/golden.sv
+	cp $(FRAME_SETUP_PROOF_FILES) $(MUTANT_PROOFS)/$(1)/
+	printf '%s\n' '[options]' 'mode prove' 'depth $(3)' 'multiclock on' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	  'read_slang golden.sv mutant.sv clock_gate.sv icg_cell.sv frame_setup_starting.sv --top frame_setup_starting' \
+	  'read_verilog -formal frame_setup_formal.sv' 'prep -top frame_setup_formal' '' '[files]' \
+	  golden.sv mutant.sv clock_gate.sv icg_cell.sv frame_setup_starting.sv frame_setup_formal.sv \
+	  > $(MUTANT_PROOFS)/$(1)/proof.sby
+	cd $(MUTANT_PROOFS)/$(1) && { status=0; timeout $(PROOF_TIMEOUT_S) sby -f proof.sby > proof.log 2>&1 || status=$$?; echo "exit $$status" >> proof.log; }
+endef
+
 # Judge a proof's log: folder, PASS or FAIL expected
 define proof_verdict
 	@if [ "$(2)" = PASS ] && grep -q 'DONE (PASS, rc=0)' $(1)/proof.log; then \
@@ -58,7 +78,17 @@ negative-proof-header_store_shifted:
 	$(call header_store_proof,header_store_shifted_negative,tests/mutants/header_store_shifted_negative.patch,1,14,yices)
 	$(call proof_verdict,$(MUTANT_PROOFS)/header_store_shifted_negative,FAIL)
 
-mutant-proofs: proof-plane_decoder_26 proof-compositor_93 proof-compositor_21
-negative-mutant-proofs: negative-proof-header_store negative-proof-header_store_shifted negative-proof-feed_distributor
-.PHONY: proof-plane_decoder_26 proof-compositor_93 negative-proof-header_store negative-proof-header_store_shifted
+proof-plane_decoder_20:
+	$(call frame_setup_proof,plane_decoder_20,tests/mutants/plane_decoder_20.patch,6)
+	$(call proof_verdict,$(MUTANT_PROOFS)/plane_decoder_20,PASS)
+
+negative-proof-frame_setup:
+	$(call frame_setup_proof,frame_setup_negative,tests/mutants/frame_setup_negative.patch,20)
+	$(call proof_verdict,$(MUTANT_PROOFS)/frame_setup_negative,FAIL)
+
+mutant-proofs: proof-plane_decoder_20 proof-plane_decoder_26 proof-compositor_93 proof-compositor_21
+negative-mutant-proofs: negative-proof-frame_setup negative-proof-header_store negative-proof-header_store_shifted \
+	negative-proof-feed_distributor
+.PHONY: proof-plane_decoder_20 proof-plane_decoder_26 proof-compositor_93 negative-proof-frame_setup
+.PHONY: negative-proof-header_store negative-proof-header_store_shifted
 .PHONY: mutant-proofs negative-mutant-proofs
