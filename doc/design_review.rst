@@ -227,8 +227,8 @@ and the sign-off run.
    * - C17
      - Sign-off's own proof settled the partition's mutant 20 as equivalent in the release run and in one CI trial, and left it a survivor in a later CI trial and a later mutant run of the same RTL and bench, so the partition's mutant figure moves between 93.3% and 90%.
      - Low, the figure stays above the bar of 85%
-     - None; the cause inside sign-off was not found. The mutant is equivalent by reading (``busy`` holds the pipe gate open whenever the dropped bit alone is set).
-     - Sign-off mutants at the partition; not covered by an own proof
+     - None; the cause inside sign-off was not found. The project proves the mutant equivalent: two copies of the frame setup give equal ``busy`` and equal ``starting`` ORed with ``busy``, under the rule that no frame ends while a frame start is being delayed, which the assertion run checks. That the partition reads ``starting`` only in that OR is by reading.
+     - ``make proof-plane_decoder_20`` and its negative run, the assertion run's frame setup check (record ``mutant_proofs``)
    * - G1
      - At the workload each bank sees about 11% of the clock edges, so bank gating alone would take a partition from 63.7 to about 42.6 mW and the top to about 216 mW. Power goals of 48 and 230 mW would test neither the return buffer nor any other item.
      - High, targets met without the work

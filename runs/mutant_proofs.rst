@@ -3,8 +3,8 @@ Surviving mutants of release 1.1: proofs and sign-off's draw
 
 Release 1.1 (record ``release_1_1``) listed the partition's mutant 26 and the top's mutants 21 and
 93 as equivalent by reading, without a proof. This record proves the three equivalent, each under
-stated conditions, and reports what two later mutant runs of sign-off showed about the partition's
-mutant 20.
+stated conditions, reports what two later mutant runs of sign-off showed about the partition's
+mutant 20, and proves that one equivalent as well.
 
 Runs
 ----
@@ -16,14 +16,15 @@ Runs
     survivor (below).
 
 ``assertions``
-    On the working checkout, with the files that commits a2b0ea4 (the checks) and 7edf7e5 (their
-    negative runs) then took in unchanged, ``make assertions`` (the assertion run with the header store's new checks
-    in all twelve bench runs: ``12 passed, 0 failed``) and ``make negative-assertions`` (every
-    negative run failed as it must, the three new ones included: split beats, both halves in one
-    cycle, a frame start with headers held).
+    On the working checkout, with the files that commits c24159c (the checks) and 412f179 (their
+    negative runs) then took in unchanged, ``make assertions`` (the assertion run with the header
+    store's and the frame setup's new checks in all twelve bench runs: ``12 passed, 0 failed``) and
+    ``make negative-assertions`` (all nine negative runs failed as they must, the four new ones
+    included: split beats, both halves in one cycle, a frame start with headers held, a frame end
+    at ``frame_go``).
 
 ``proofs``
-    At commit 25dc02e, ``make -j 6 mutant-proofs negative-mutant-proofs CHECK_THREADS=4``
+    At commit df5e91b, ``make -j 8 mutant-proofs negative-mutant-proofs CHECK_THREADS=4``
     (``tests/mutants/proofs.mk``; the feed distributor's rules stand with the equivalence checker's
     other rules under ``tools/``).
 
@@ -87,17 +88,19 @@ Proof                       Method                            Result            
 ==========================  ================================  ==================================  ========
 top mutant 21               equivalence checker, mode         ``EQUIVALENT (exit 0)``             under 1
                             replace                                                               minute
-top mutant 93               k-induction, depth 6 steps        ``successful proof by               111 s
+top mutant 93               k-induction, depth 6 steps        ``successful proof by               85 s
                             (3 cycles), yices                 k-induction``
-partition mutant 26         k-induction with the offset,      ``successful proof by               266 s
+partition mutant 20         k-induction, depth 6 steps        ``successful proof by               1 s
+                            (3 cycles), yices                 k-induction``
+partition mutant 26         k-induction with the offset,      ``successful proof by               203 s
                             depth 2 steps (1 cycle), z3       k-induction``
 ==========================  ================================  ==================================  ========
 
 A depth of one cycle serves for mutant 26 because the invariants also state the bases of the entry
 whose lower half was written on the cycle before; without that invariant the proof needed two
-cycles and took 10.5 minutes. The times are wall-clock with the six proofs and negative runs side by
-side. The negative runs took 15 s (header store), 79 s (header store with the offset) and under a
-minute (feed distributor).
+cycles and took 10.5 minutes. The times are wall-clock with the eight proofs and negative runs side
+by side. The negative runs took under a second (frame setup), 12 s (header store), 71 s (header
+store with the offset) and under a minute (feed distributor).
 
 Each kind of proof was seen to find a deliberate bug:
 
@@ -114,7 +117,8 @@ Each kind of proof was seen to find a deliberate bug:
 * ``feed_distributor_negative.patch``: bit 1 of the credit count stuck at 1. The checker reports the
   designs not equivalent.
 
-``make ci`` runs the three proofs and the three negative runs after the partition's mutants.
+``make ci`` runs the four proofs and the four negative runs after the partition's mutants (the
+frame setup's are described below).
 
 Sign-off's draw: partition mutant 20
 ------------------------------------
@@ -126,10 +130,20 @@ trial of commit 2c0d3ae, and left as a survivor in the CI trial of commit 232b99
 ``mutants`` run above. What decides it was not found; the RTL and the bench were the same in all
 four. It then counts against the figure: 27 of 30 caught (90%)
 against 28 of 30 (93.3%) in the release, still above the bar of 85%. The mutant drops bit 3 of the
-delay line from the partition pipe gate's ``starting`` term. ``busy`` is set in the cycle in which
-the delay line takes its first bit and stays set until the frame ends, so in the cycle in which
-bit 3 alone is set the gate's enable holds through ``stat_busy``. This is by reading; the project
-has no proof of its own for it.
+delay line from the frame setup's ``starting`` term, which the partition uses only in its pipe
+gate's enable, ORed with ``busy``. ``busy`` is set in the cycle in which the delay line takes its
+first bit and stays set until the frame ends, so in the cycle in which bit 3 alone is set the
+gate's enable holds through ``busy``.
+
+The project now proves this (``make proof-plane_decoder_20``, patch ``plane_decoder_20.patch``):
+two copies of the frame setup, the RTL and the patched copy, with the configuration clock gate as
+drawn, give equal ``busy`` and equal ``starting`` ORed with ``busy`` in every step after the first
+reset, by k-induction (depth 6 steps, under a second). The rule of use is that no frame ends while
+a frame start is being delayed, which the assertion run now checks at every frame setup in all
+twelve bench runs (``frame_setup_assertions``). That the partition reads ``starting`` only in
+that OR is by reading of ``plane_decoder.sv``. The negative run (``frame_setup_negative.patch``:
+``busy`` falls while the start is still delayed) fails at step 12 on the claim that ``busy`` is
+equal.
 
 What was not done
 -----------------
