@@ -126,6 +126,10 @@ def view_arcs(path, clock_slew, data_slew, loads, early, late):
             pins.extend((inner_arguments[0], inner_body) for inner_name, inner_arguments, inner_body in body
                         if inner_name == "pin")
     for pin, body in pins:
+        # The model writer gives each output the level's own wire on that port as its pin capacitance,
+        # and its tables are indexed by the total output net capacitance. A reader counts the pin's
+        # capacitance into that total (OpenSTA does), so the tables are read at the set load plus it.
+        capacitance = next((float(value) for name, value, inner in body if name == "capacitance" and inner is None), 0.0)
         for name, arguments, timing in body:
             if name != "timing":
                 continue
@@ -147,6 +151,7 @@ def view_arcs(path, clock_slew, data_slew, loads, early, late):
                 load = loads.get(pin)
                 if load is None:
                     raise ValueError(f"no load recorded for output {pin}")
+                load += capacitance
                 slew = clock_slew if kind == "rising_edge" else data_slew
                 for edge in ("rise", "fall"):
                     table = tables.get(f"cell_{edge}")
