@@ -74,10 +74,10 @@ ROUTED ?= $(BUILD)
 VIEW_CHECK := $(OWN)/views
 VIEW_CHECK_CORNERS := ss ff
 VIEW_TOLERANCE_PS := 5
-# The late clock-to-output arcs of some launching registers lie below the routed database by up to
-# 15 ps, for a cause inside the model writer that was not found. The integration notes state these
-# margins, and the check holds the views to them.
-VIEW_OUTPUT_MARGINS := plane_decoder ss 10 plane_decoder ff 5 compositor ss 16 compositor ff 7
+# No arc has a margin of its own: read at the set load plus the output pin's capacitance, as a reader
+# does, every clock-to-output arc agrees with the database within 0.2 ps (record view_output_load).
+# A margin would be given here as level, corner and picoseconds.
+VIEW_OUTPUT_MARGINS :=
 # The reading level derates every cell delay by 5%, the views' delay arcs included.
 VIEW_DELAY_DERATES := 0.95 1.05
 
@@ -90,7 +90,7 @@ view_timing = mkdir -p $(dir $(3)) && VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ARCS
 
 # Compare views with measured arcs: table, then level, corner, view and arcs for each case
 view_compare = python3 -B scripts/view_compare.py --tolerance-ps $(VIEW_TOLERANCE_PS) \
-	$(foreach margin,$(shell printf '%s %s %s\n' $(VIEW_OUTPUT_MARGINS) | tr ' ' ':'),--output-margin $(subst :, ,$(margin))) \
+	$(if $(strip $(VIEW_OUTPUT_MARGINS)),$(foreach margin,$(shell printf '%s %s %s\n' $(VIEW_OUTPUT_MARGINS) | tr ' ' ':'),--output-margin $(subst :, ,$(margin)))) \
 	--delay-derate $(VIEW_DELAY_DERATES) --table $(1) $(2)
 view_cases = $(foreach level,plane_decoder compositor,$(foreach corner,$(VIEW_CHECK_CORNERS),\
 	--case $(level) $(corner) $(ROUTED)/$(level)/views/$(level)_$(corner).lib $(VIEW_CHECK)/$(level)_$(corner).tsv))
