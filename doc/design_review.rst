@@ -163,7 +163,7 @@ and the sign-off run.
      - The late clock-to-output arcs of some launching registers are kinder in the Liberty views than in the routed layouts, by up to 9.8 ps in the partition and 15.1 ps in the top at SS, for a cause inside the model writer that was not found.
      - Medium, timing by the views could hide a setup miss at the chip
      - No corrected view. The integration notes state the margins to keep (10 and 16 ps at SS, 5 and 7 ps at FF). Inside the block the partition's margin is covered, since every path from a partition output has at least 216 ps of setup slack at the top.
-     - Own check ``view-timing``, which compares every port arc of both views at SS and FF with the routed database and holds all other arcs to 5 ps. It fails on a view with one setup arc made 20 ps kinder.
+     - Own check ``view-timing``, which compares every port arc of both views at SS and FF with the routed database and holds all other arcs to 5 ps. It fails on a view with one setup arc made 20 ps kinder. The cause, found later (record ``view_output_load``), was the check itself: it read the tables at the set load, where a timer adds the output pin's capacitance (the level's own wire on the port). Read that way, every arc agrees within 0.2 ps, and the margins are gone.
    * - C5
      - The top's sign-off read +50.4 ps of setup at SS and flat timing +43.4 ps. The worst path lies wholly in the top, so the partition's view is not the cause. The 7 ps come from the parasitics: the layout's extraction gives 6.5 ps more delay than sign-off's, and the timers differ by 0.5 ps.
      - Low, both positive

@@ -433,8 +433,7 @@ What rests on estimates
 * Sign-off runs the kit's DRC deck on sampled windows of the top, not on the
   whole layout. LVS compares the pins and ports of the extracted layout with
   the database.
-* The top's Liberty views leave out exceptions given with ``-to``, and the
-  late clock-to-output arcs of both views are kind by the margins given below.
+* The top's Liberty views leave out exceptions given with ``-to``.
 
 
 Timing views
@@ -450,8 +449,7 @@ inputs and the clock pin, and the constraints' output load). Each input is
 timed from the edge of its clock at the clock pin, and each output against it,
 as the model writer does. The table of every arc goes to
 ``build/reports/view_timing.tsv``. The check fails where a view is kinder than
-its database by more than 5 ps, or by more than the stated margin on a late
-clock-to-output arc. It was seen to fail on a partition view whose
+its database by more than 5 ps. It was seen to fail on a partition view whose
 ``cfg_valid`` setup arc had been made 20 ps kinder (``make
 negative-view-timing``).
 
@@ -460,6 +458,18 @@ them out of its clock-to-output arcs and clock tree delays. The reading level
 derates every cell delay, the views' arcs included, so the comparison applies
 the same 0.95 and 1.05 to the delay arcs. With that, the clock tree delays of
 the partition view equal the database's insertion to 0.01 ps.
+
+Each output pin of a view carries, as its ``capacitance``, the level's own wire
+and pins on that port (3.81 fF at ``apb_prdata[23]``), and the clock-to-output
+tables are indexed by the total output net capacitance, which starts at that
+value. Your timer must count the output pin's capacitance into the load, as
+OpenSTA does: a timer that reads the tables at your net's load alone sees the
+late arcs kinder than the layout, by up to 14.0 ps at SS and 6.1 ps at FF on
+the top's ``apb_prdata[23]`` and by up to 5.2 ps on the partition's
+``scan_out``, and the early arcs harsher by as much (record
+``view_output_load``). Before commit 796f56b the project's own comparison read
+the tables that way, and these notes gave those figures as margins of the
+views, whose cause inside the model writer had not been found.
 
 .. list-table:: Largest difference of each kind, view against database, release 1.1 (positive: the view is kinder)
    :header-rows: 1
@@ -470,42 +480,29 @@ the partition view equal the database's insertion to 0.01 ps.
      - Clock to output, late
      - Clock to output, early
    * - ``plane_decoder``, SS
-     - 0.0 ps
-     - 0.0 ps
-     - 5.2 ps (``scan_out[3]``)
-     - -5.1 ps (``pix_data[3]``)
+     - 0.00 ps
+     - 0.00 ps
+     - 0.01 ps
+     - -0.08 ps
    * - ``plane_decoder``, FF
-     - 0.0 ps
-     - 0.0 ps
-     - 2.3 ps (``scan_out[3]``)
-     - -2.2 ps
+     - 0.01 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0.01 ps
    * - ``compositor``, SS
-     - 0.0 ps
-     - 0.0 ps
-     - 14.0 ps (``apb_prdata[23]``)
-     - -12.9 ps
+     - 0.00 ps
+     - 0.00 ps
+     - 0.17 ps
+     - -0.05 ps
    * - ``compositor``, FF
-     - 0.0 ps
-     - 0.0 ps
-     - 6.1 ps (``apb_prdata[23]``)
-     - -5.7 ps
+     - 0.01 ps
+     - 0.01 ps
+     - 0.00 ps
+     - 0.00 ps
 
 Setup arcs of the top's reset pins are left out of the table; they are
 treated below. Neither view has a combinational arc, and neither database has
 one.
-
-Setup and hold arcs agree exactly. The clock-to-output arcs agree within
-0.2 ps at most ports, but at some launching registers both the late and the
-early arc lie below the database, so the late arc is kinder and the early arc
-harsher than the layout. In release 1.1 the late arc is kinder by more than
-5 ps at one ``scan_out`` arc of the partition at SS, and at ``apb_prdata``,
-``apb_pslverr``, ``apb_irq``, ``m_axi_araddr`` and ``m_axi_arvalid`` of the top
-(62 arcs at SS, 6 at FF). The offset follows the launching register and stays
-at a table point of the load, so it is not an interpolation error. Its cause
-inside the model writer was not found. These 69 arcs are covered by the
-margins below instead of a corrected view. ``make view-timing`` holds every
-other arc to 5 ps and the late clock-to-output arcs to those margins, so a view
-that grows kinder still fails it.
 
 The reset pins of the top are bounded in the block by ``set_max_delay
 -ignore_clock_latency 909`` from the pins, which counts no clock latency, while
@@ -514,13 +511,6 @@ by side and not judged. Both pins are synchronized inside the block, so you
 need no clocked check on them. The view also keeps the clock-to-output arcs of
 ``scan_out``, which the block's constraints make false paths. Those arcs are
 pessimistic.
-
-You must keep these margins when you time the block by its view:
-
-* 16 ps at SS and 7 ps at FF on every late clock-to-output arc of the top's
-  view, or time the paths into your logic with the hand-off netlist and SPEF.
-* The partition view's late arcs are 5.2 ps kind at most at SS, which the
-  top's setup slack covers inside the block.
 
 The top's sign-off reads the partition view and gives +34.9 ps of setup at SS,
 and flat timing of both routed netlists with their SPEF gives +23.0 ps. Both
