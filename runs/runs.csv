@@ -46,3 +46,4 @@ compositor_release_1_1,2026-12-21,2c0d3ae,compositor,signoff,34.9,0,7.7,0,0,5150
 compositor_flat_gap,2026-12-21,58ea617,compositor,signoff,34.9,0,,,,,worst setup path of the release 1.1 layouts timed four ways: view or flat partition 23.0 ps with the layout's SPEF and 34.9 ps with sign-off's; the 11.9 ps are the top's extraction (63.1 against 58.0 pF)
 mutant_proofs,2026-12-21,df5e91b,plane_decoder,mutants,,,,,,,formal proofs: partition mutants 20 and 26 and top mutant 93 equivalent under checked rules of use (k-induction); top mutant 21 equivalent (equivalence checker); four negative runs fail as they must
 view_output_load,2026-12-21,bd967fd,compositor,views,,,,,,,views read at the set load plus the output pin capacitance: every clock-to-output arc within 0.2 ps of the routed database (was up to 14.0 ps kinder at the old reading)
+own_checks_head,2026-12-21,d5df90b,compositor,own_checks,,,,,,,own checks 18 passed 0 failed at the head with the stricter view check and the new assertion checks; layouts with the release 1.1 digests
