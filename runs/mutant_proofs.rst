@@ -126,9 +126,9 @@ Sign-off's draw: partition mutant 20
 Sign-off's own proof settles some drawn mutants as equivalent, under a time limit. Partition mutant
 20 (``rtl/plane_decoder/frame_setup.sv:215: u_frame_setup.go_delay[3] stuck at 0 in 'go_delay !=
 4'd0', in the logic of u_frame_setup.starting``) was proved equivalent in the release run and in the CI
-trial of commit 2c0d3ae, and left as a survivor in the CI trial of commit 232b999 and in the
-``mutants`` run above. What decides it was not found; the RTL and the bench were the same in all
-four. It then counts against the figure: 27 of 30 caught (90%)
+trial of commit 2c0d3ae, and left as a survivor in the CI trials of commits 232b999 and 7c150fe and in
+the ``mutants`` run above. What decides it was not found; the RTL and the bench were the same in all
+five. It then counts against the figure: 27 of 30 caught (90%)
 against 28 of 30 (93.3%) in the release, still above the bar of 85%. The mutant drops bit 3 of the
 delay line from the frame setup's ``starting`` term, which the partition uses only in its pipe
 gate's enable, ORed with ``busy``. ``busy`` is set in the cycle in which the delay line takes its
