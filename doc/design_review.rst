@@ -225,7 +225,7 @@ and the sign-off run.
      - None in the design. The assertion run checks every rule of use at each header store, and formal proofs show the three mutants equivalent (26 and 93 under those rules, with the clock gates' test enable low).
      - ``make mutant-proofs`` and ``make negative-mutant-proofs`` in CI, the assertion run and its negative runs (record ``mutant_proofs``)
    * - C17
-     - Sign-off's own proof settled the partition's mutant 20 as equivalent in the release run and in one CI trial, and left it a survivor in a later CI trial and a later mutant run of the same RTL and bench, so the partition's mutant figure moves between 93.3% and 90%.
+     - Sign-off's own proof settled the partition's mutant 20 as equivalent in the release run and in one CI trial, and left it a survivor in two later CI trials and a later mutant run of the same RTL and bench, so the partition's mutant figure moves between 93.3% and 90%.
      - Low, the figure stays above the bar of 85%
      - None; the cause inside sign-off was not found. The project proves the mutant equivalent: two copies of the frame setup give equal ``busy`` and equal ``starting`` ORed with ``busy``, under the rule that no frame ends while a frame start is being delayed, which the assertion run checks. That the partition reads ``starting`` only in that OR is by reading.
      - ``make proof-plane_decoder_20`` and its negative run, the assertion run's frame setup check (record ``mutant_proofs``)
