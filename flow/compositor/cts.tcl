@@ -22,10 +22,22 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the top's own chains by gate group
+# Chains 4 and 5 were stitched by place before the trees existed. Each is rebuilt so that every
+# group's flops stand together, and no chain ends on a synchronizer's first stage.
+foreach {chain clock} {4 clk 5 pclk} {
+  set inputs [list "scan_in\[$chain\]"]
+  set outputs [list "scan_out\[$chain\]"]
+  set walk [order_by_gate_group [scan_flop_entries $clock] {*}[port_centre $inputs]]
+  relink_scan_chains [list [keep_stage_off_end $walk $sync_first_stages]] $inputs $outputs
+}
+save_stage [file join $block_dir 3_1_scan_order.odb]
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -17,7 +17,7 @@ set before [placed_cell_masters]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_hold 0
 legalize_changed_cells $before
 global_route -end_incremental
 

@@ -20,10 +20,30 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the chains by gate group
+# The chains were stitched by place before the tree existed, so many links joined a gated branch
+# to a free one and needed hold repair. Each link is now rebuilt so that every group's flops stand
+# together, and the sequence is cut into chains of equal length.
+set chain_inputs {}
+set chain_outputs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_inputs "scan_in\[$chain\]"
+  lappend chain_outputs "scan_out\[$chain\]"
+}
+set sequence [order_by_gate_group [scan_flop_entries clk] {*}[port_centre $chain_inputs]]
+relink_scan_chains [cut_into_chains $sequence $scan_chains] $chain_inputs $chain_outputs
+save_stage [file join $block_dir 3_1_scan_order.odb]
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Recover area from paths with slack to spare
+# Cells on paths that keep more than the setup margin are made smaller, which pays for the hold
+# repair that the banks still need.
+repair_timing -recover_power 100 -setup_margin $setup_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

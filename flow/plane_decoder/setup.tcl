@@ -30,7 +30,7 @@ set clock_max_skew 30
 # Repair after the tree at both corners
 # The banks ask 50 ps of hold, and flat timing across the levels read block hold a few ps worse.
 set timing_corners {SS FF}
-set setup_margin 5
+set setup_margin 45
 set hold_margin 10
 
 # Routing
