@@ -47,6 +47,24 @@ place-def-$(1): $(CHECKS)/$(1)/2_place.def
 endef
 $(foreach block,plane_decoder compositor,$(eval $(call export_rules,$(block))))
 
+# Export the clock tree stage as DEF
+# The scan chains are ordered after the tree is built, so the scan check reads this stage.
+define cts_export_rules
+$(CHECKS)/$(1)/3_cts.def: $(BUILD)/$(1)/3_cts.odb
+	mkdir -p $(CHECKS)/$(1)
+	printf '%s\n' 'read_db $$<' 'write_def $$@' \
+	  'write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL} $(CHECKS)/$(1)/3_cts.v' \
+	  > $(CHECKS)/$(1)/export_cts.tcl
+	$(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit $(CHECKS)/$(1)/export_cts.tcl \
+	  2>&1 | tee $(CHECKS)/$(1)/export_cts.log
+
+$(CHECKS)/$(1)/3_cts.v: $(CHECKS)/$(1)/3_cts.def ;
+
+cts-def-$(1): $(CHECKS)/$(1)/3_cts.def
+.PHONY: cts-def-$(1)
+endef
+$(foreach block,plane_decoder compositor,$(eval $(call cts_export_rules,$(block))))
+
 # Equivalence of the placed partition and its RTL
 # The checker refuses paths through the build link and inputs in its working folder, so it runs
 # in the real folder with its inputs one folder below. The scan outputs leave both designs and
@@ -137,3 +155,36 @@ tool-check:
 	done
 
 .PHONY: tool-check
+
+# Hold breakdown of the partition's clock tree stage
+# The partition is sorted on its own, with cell delays on estimated wires and no power table. Its
+# three damaged copies must then fail: an unparsed line, a hold buffer of unknown master and a hold
+# buffer that drives nothing.
+CI_HOLD := $(CHECKS)/hold_breakdown
+ci_hold_breakdown = python3 -B scripts/hold_breakdown.py --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef \
+	--liberty $(HOLD_LIBERTY) --modes plane_decoder $(foreach mode,func shift,constraints/plane_decoder_$(mode).sdc) \
+	--level plane_decoder $(1) $(CI_HOLD)/plane_decoder_delays.tsv none --label "clock tree stage of $(BUILD)" \
+	--report-dir $(2)
+
+ci-hold-breakdown: $(CHECKS)/plane_decoder/3_cts.v
+	mkdir -p $(CI_HOLD)/damaged
+	HOLD_LEVEL=plane_decoder HOLD_DATABASE=$(BUILD)/plane_decoder/3_cts.odb HOLD_SPEF=estimate \
+	  HOLD_SDC=constraints/plane_decoder_func.sdc HOLD_LIBS="$(KIT_LIBS)/fakeram_256x128.lib" \
+	  HOLD_DELAYS=$(CI_HOLD)/plane_decoder_delays.tsv $(LAYPNR) -threads $(CHECK_THREADS) -no_splash \
+	  -exit scripts/hold_delays.tcl > $(CI_HOLD)/delays.log 2>&1 || { tail -5 $(CI_HOLD)/delays.log; exit 1; }
+	$(call ci_hold_breakdown,$<,$(CI_HOLD))
+	sed -e '0,/\.SI(/s//.SI /' $< > $(CI_HOLD)/damaged/unparsed.v
+	sed -E '0,/^ ([A-Za-z0-9]+)_ASAP7_75t_R (hold[0-9]+) /s//\1_ASAP7_75t_Q \2 /' $< > $(CI_HOLD)/damaged/unknown.v
+	sed -e 's/^endmodule/ BUFx2_ASAP7_75t_R hold999999 (.A(cfg_valid),\n    .Y(hold_unloaded));\nendmodule/' $< \
+	  > $(CI_HOLD)/damaged/unloaded.v
+	@for fault in 'unparsed:cannot parse' 'unknown:no LEF for master' 'unloaded:hold999999 fits no class'; do \
+	  name=$${fault%%:*}; message=$${fault#*:}; \
+	  if cmp -s $< $(CI_HOLD)/damaged/$$name.v; then echo "hold breakdown fault $$name: the copy is unchanged"; exit 1; fi; \
+	  if $(call ci_hold_breakdown,$(CI_HOLD)/damaged/$$name.v,$(CI_HOLD)/damaged) > $(CI_HOLD)/damaged/$$name.log 2>&1; then \
+	    echo "hold breakdown fault $$name: passed on a damaged netlist"; exit 1; fi; \
+	  grep -q -F "$$message" $(CI_HOLD)/damaged/$$name.log || { echo "hold breakdown fault $$name: failed without '$$message'"; \
+	    tail -3 $(CI_HOLD)/damaged/$$name.log; exit 1; }; \
+	  echo "hold breakdown fault $$name: rejected as expected"; \
+	done
+	@echo "hold breakdown: the clock tree stage sorted, and all three damaged copies rejected"
+.PHONY: ci-hold-breakdown

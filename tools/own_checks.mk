@@ -202,7 +202,8 @@ handoff-sdc-compare:
 OWN_CHECKS := clock-trunks-plane_decoder clock-trunks-compositor reserved-m7 handoff-sdc-check \
 	flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff \
 	slvt-share-plane_decoder slvt-share-compositor channel-width view-timing latency \
-	scan-shift-plane_decoder scan-shift-compositor assertions bench-second-simulator frame-count-wrap
+	scan-shift-plane_decoder scan-shift-compositor assertions bench-second-simulator frame-count-wrap \
+	hold-breakdown
 
 define block_check_rules
 clock-trunks-$(1):
@@ -256,6 +257,39 @@ scan-shift-compositor: $(CELL_MODELS)/cells.f
 	$(call scan_sources,$(OWN)/scan/compositor,$(FINAL_V_plane_decoder) $(FINAL_V_compositor),tests/scan/compositor_scan_tb.sv)
 	$(call scan_sim,$(OWN)/scan/compositor,compositor_scan_tb,$$(( $(call scan_flops,$(FINAL_V_compositor)) + $(words $(PARTITIONS)) * $(call scan_flops,$(FINAL_V_plane_decoder)) )),$(OWN)/scan/compositor/sim.log)
 	grep -q 'scan: PASS' $(OWN)/scan/compositor/sim.log
+
+# Hold repair by cause
+# The routed netlists, databases, constraints, views and sign-off power tables are read from ROUTED, so that
+# the breakdown can be made for another build. A level without a power table takes HOLD_POWER_<level>=none.
+HOLD_WORK := $(OWN)/hold_breakdown
+HOLD_LIBERTY = $(filter-out %FAKE.lib,$(wildcard $(KIT_LIBS)/asap7sc7p5t_*VT_FF_nldm_*.lib*))
+HOLD_POWER_plane_decoder ?= $(ROUTED)/signoff/plane_decoder/power/instances.tsv
+HOLD_POWER_compositor ?= $(ROUTED)/signoff/compositor/power/instances.tsv
+HOLD_LIBS_plane_decoder = $(KIT_LIBS)/fakeram_256x128.lib
+HOLD_LIBS_compositor = $(KIT_LIBS)/fakeregfile_128x64.lib $(ROUTED)/plane_decoder/views/plane_decoder_ff.lib
+
+# Measure the hold buffers' cell delays at FF: level
+hold_delays = mkdir -p $(HOLD_WORK) && HOLD_LEVEL=$(1) HOLD_DATABASE=$(ROUTED)/$(1)/5_final.odb \
+	HOLD_SPEF=$(ROUTED)/$(1)/final.spef HOLD_SDC=$(ROUTED)/$(1)/final.sdc HOLD_LIBS="$(HOLD_LIBS_$(1))" \
+	HOLD_DELAYS=$(HOLD_WORK)/$(1)_delays.tsv $(LAYPNR) -threads $(OWN_THREADS) -no_splash -exit scripts/hold_delays.tcl \
+	> $(HOLD_WORK)/$(1)_delays.log 2>&1; \
+	grep -q 'hold delays .*: wrote' $(HOLD_WORK)/$(1)_delays.log || { tail -5 $(HOLD_WORK)/$(1)_delays.log; exit 1; }
+
+# Sort the hold buffers of both levels: partition netlist, top netlist, report folder
+hold_breakdown = mkdir -p $(3) && python3 -B scripts/hold_breakdown.py \
+	--lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_128x64.lef $(ROUTED)/plane_decoder/views/plane_decoder.lef \
+	--liberty $(HOLD_LIBERTY) $(foreach level,plane_decoder compositor,--modes $(level) $(foreach mode,func shift,constraints/$(level)_$(mode).sdc)) \
+	--level plane_decoder $(1) $(HOLD_WORK)/plane_decoder_delays.tsv $(HOLD_POWER_plane_decoder) \
+	--level compositor $(2) $(HOLD_WORK)/compositor_delays.tsv $(HOLD_POWER_compositor) \
+	--label "$(ROUTED), commit $(LAYOUT_COMMIT)" --report-dir $(3)
+
+hold-breakdown-delays:
+	$(foreach level,plane_decoder compositor,echo "hold breakdown: measuring $(level)"; $(call hold_delays,$(level));)
+
+hold-breakdown: hold-breakdown-delays
+	$(call hold_breakdown,$(ROUTED)/plane_decoder/final.v,$(ROUTED)/compositor/final.v,$(HANDOFF_REPORTS))
+
+.PHONY: hold-breakdown-delays hold-breakdown
 
 # Bench with the partition and clock gate assertions bound in, and the bench in the second simulator
 BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/compositor.json')); print(' '.join(d['files'] + d['bench']['files']))")
@@ -348,7 +382,7 @@ own-checks:
 # message. A crash or a missing file does not count as seen failing.
 NEGATIVE := $(OWN)/negative
 OWN_NEGATIVES := clock-trunks reserved-m7 handoff-sdc flat-timing slvt-share channel-width view-timing latency \
-	scan-shift assertions frame-count-wrap
+	scan-shift assertions frame-count-wrap hold-breakdown
 
 # Expect a failure with a message: command, log, message
 expect_failure = if ( $(1) ) > $(2) 2>&1; then echo "negative: the check passed on a damaged input"; exit 1; fi; \
@@ -421,6 +455,18 @@ negative-scan-shift: $(CELL_MODELS)/cells.f
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(FINAL_V_plane_decoder) > $(NEGATIVE)/scan/final.v
 	$(call scan_sources,$(NEGATIVE)/scan,$(NEGATIVE)/scan/final.v,tests/scan/plane_decoder_scan_tb.sv)
 	$(call expect_failure,$(call scan_sim,$(NEGATIVE)/scan,plane_decoder_scan_tb,$(call scan_flops,$(NEGATIVE)/scan/final.v),$(NEGATIVE)/scan/sim.log) && grep -q 'scan: PASS' $(NEGATIVE)/scan/sim.log,$(NEGATIVE)/scan/run.log,'scan: FAIL')
+
+# Break the partition's first SI connection, give a hold buffer a master without LEF, then add a hold
+# buffer that drives nothing
+negative-hold-breakdown: hold-breakdown-delays
+	mkdir -p $(NEGATIVE)/hold_breakdown
+	sed -e '0,/\.SI(/s//.SI /' $(ROUTED)/plane_decoder/final.v > $(NEGATIVE)/hold_breakdown/unparsed.v
+	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unparsed.v,$(ROUTED)/compositor/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unparsed.log,'line [0-9]*: cannot parse')
+	sed -E '0,/^ ([A-Za-z0-9]+)_ASAP7_75t_R (hold[0-9]+) /s//\1_ASAP7_75t_Q \2 /' $(ROUTED)/plane_decoder/final.v > $(NEGATIVE)/hold_breakdown/unknown.v
+	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unknown.v,$(ROUTED)/compositor/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unknown.log,'no LEF for master [A-Za-z0-9]*_ASAP7_75t_Q')
+	sed -e 's/^endmodule/ BUFx2_ASAP7_75t_R hold999999 (.A(cfg_valid),\n    .Y(hold_unloaded));\nendmodule/' \
+	  $(ROUTED)/plane_decoder/final.v > $(NEGATIVE)/hold_breakdown/unloaded.v
+	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unloaded.v,$(ROUTED)/compositor/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unloaded.log,'hold buffer hold999999 fits no class')
 
 # Copy the RTL and apply a patch: folder, patch
 define patched_rtl
