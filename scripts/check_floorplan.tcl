@@ -7,15 +7,16 @@ set kit $::env(PLATFORM_DIR)
 
 # Targets of each block
 # The outline is the frozen one (2,834 sites by 752 rows), with a tolerance of a few rows. Utilization is held
-# to the limit at placement and only reported against the target, since the clock tree and repair
-# still add cells. The keep-out is the row cut around each bank that leaves room for its end caps.
+# to the limit at placement and only reported against the target. CI checks the clock tree stage,
+# whose figure includes the tree and the hold buffers, but routing and its repair still add cells.
+# The keep-out is the row cut around each bank that leaves room for its end caps.
 set targets [dict create plane_decoder {
   width 153.036 height 203.04 outline_tolerance 0.01
   utilization_target 52.0 utilization_limit 60.0
   bank_master fakeram_256x128 bank_count 8
   keepout_x 1.0 keepout_y 0.5 min_channel 10.0
   port_edge north top_layer M6 clock_layers {M5 M6}
-  scan_chains 4 scan_in scan_in scan_out scan_out unscanned {*reset_sync*}
+  scan_chains 4 scan_in scan_in scan_out scan_out unscanned {*reset_sync*} chain_balance 1
 }]
 if {![dict exists $targets $block_name]} {
   puts "floorplan: no targets for $block_name"
@@ -335,7 +336,9 @@ proc chain_loads {net out_pattern} {
 
 # Walk each chain from its input port to its output port
 set chained [dict create]
+set chain_members [dict create]
 for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
+  dict set chain_members $chain {}
   set in_name "[dict get $target scan_in]\[$chain\]"
   set out_name "[dict get $target scan_out]\[$chain\]"
   set bterm [$block findBTerm $in_name]
@@ -362,6 +365,7 @@ for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
       break
     }
     dict set chained [$member getName] $chain
+    dict lappend chain_members $chain $member
     incr length
     set output [$member findITerm QN]
     if {$output eq "NULL"} { set output [$member findITerm Q] }
@@ -376,6 +380,128 @@ for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
 }
 set loose [expr {[llength $scan_flops] - [dict size $chained]}]
 verdict [expr {$loose == 0}] "chain coverage" "[dict size $chained] of [llength $scan_flops] scan flops on the chains"
+
+# Find the clock gate group of a flop
+# The clock pin is traced back through the tree's buffers and inverters to the first clock gate,
+# whose instance names the group, or to a clock port, whose ungated branch is a group of its own.
+# Any other driver, a loop or a net with no single driver leaves the flop without a group.
+set net_groups [dict create]
+proc gate_group {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} { return "" }
+  set net [$iterm getNet]
+  set visited {}
+  set group ""
+  while {$net ne "NULL" && $net ne ""} {
+    set name [$net getName]
+    if {[dict exists $::net_groups $name]} {
+      set group [dict get $::net_groups $name]
+      break
+    }
+    if {$name in $visited} break
+    lappend visited $name
+    set drivers {}
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { lappend drivers [list port [$bterm getName]] }
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { lappend drivers [list pin $pin] }
+    }
+    if {[llength $drivers] != 1} break
+    lassign [lindex $drivers 0] kind driver
+    if {$kind eq "port"} {
+      set group "ungated:$driver"
+      break
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[string match ICGx*_ASAP7_75t_* [$master getName]] && [[$driver getMTerm] getName] eq "GCLK"} {
+      set group [$source getName]
+      break
+    }
+    if {![is_repeater $master]} break
+    set net NULL
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal]} { set net [$input getNet] }
+    }
+  }
+  foreach name $visited { dict set ::net_groups $name $group }
+  return $group
+}
+
+# Check that every gate group forms one run in each chain
+# A link joins two consecutive flops of different groups. Chains ordered by group have as many
+# links as groups less one, and over the level at most the level's groups less one, since the
+# four chains are cut from one sequence. Their lengths differ by at most chain_balance flops.
+puts "floorplan: tracing the clock pins of [dict size $chained] chained flops to their gate groups"
+set level_groups [dict create]
+set level_links 0
+set lengths {}
+set listing {}
+dict for {chain members} $chain_members {
+  set runs {}
+  set untraced {}
+  set position 0
+  foreach member $members {
+    set group [gate_group $member]
+    if {$group eq ""} {
+      lappend untraced [$member getName]
+      set group untraced
+    }
+    lappend listing [join [list $chain $position [$member getName] $group] "\t"]
+    incr position
+    dict set level_groups $group 1
+    if {[llength $runs] && [lindex $runs end 0] eq $group} {
+      lset runs end 1 [expr {[lindex $runs end 1] + 1}]
+    } else {
+      lappend runs [list $group 1]
+    }
+  }
+  set group_flops [dict create]
+  set group_runs [dict create]
+  foreach run $runs {
+    lassign $run group count
+    dict incr group_flops $group $count
+    dict incr group_runs $group
+  }
+  set split {}
+  dict for {group count} $group_runs {
+    if {$count > 1} { lappend split $group }
+  }
+  set links [expr {max(0, [llength $runs] - 1)}]
+  incr level_links $links
+  lappend lengths [llength $members]
+  puts "floorplan: chain $chain: [llength $members] flops, [dict size $group_flops] groups, $links links between groups"
+  puts "floorplan: chain $chain groups: [join [lmap group [dict keys $group_flops] {
+    format "%s (%d flops%s)" $group [dict get $group_flops $group] \
+      [expr {[dict get $group_runs $group] > 1 ? " in [dict get $group_runs $group] runs" : ""}]
+  }] {, }]"
+  verdict [expr {[llength $members] > 0 && [llength $split] == 0 && [llength $untraced] == 0}] "scan groups" \
+    [format "chain %d: %d groups in %d runs, %d links between groups, %d groups in more than one run%s%s" \
+      $chain [dict size $group_flops] [llength $runs] $links [llength $split] \
+      [expr {[llength $split] ? " ([join [lrange $split 0 4] {, }])" : ""}] \
+      [expr {[llength $untraced] ? ", [llength $untraced] flops without a group, first [lindex $untraced 0]" : ""}]]
+}
+set level_bound [expr {[dict size $level_groups] - 1}]
+verdict [expr {[dict size $level_groups] > 0 && $level_links <= $level_bound}] "scan groups" \
+  "$level_links links between groups in [dict size $chain_members] chains, at most $level_bound ([dict size $level_groups] groups)"
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+} else {
+  set shortest 0
+  set longest 0
+}
+verdict [expr {$longest > 0 && $longest - $shortest <= [dict get $target chain_balance]}] "scan groups" \
+  "chain lengths $shortest to $longest flops, at most [dict get $target chain_balance] apart"
+
+# Write each chain's flops with their groups when asked
+if {[info exists ::env(FLOORPLAN_CHAIN_LIST)] && $::env(FLOORPLAN_CHAIN_LIST) ne ""} {
+  set channel [open $::env(FLOORPLAN_CHAIN_LIST) w]
+  puts $channel [join $listing "\n"]
+  close $channel
+  puts "floorplan: chain listing in $::env(FLOORPLAN_CHAIN_LIST)"
+}
 
 # Report the result
 puts "floorplan: $passed checks passed, $failed failed"

@@ -112,32 +112,107 @@ early_top() {
       --out "$OUT/signoff/compositor.early" -j "$THREADS"
 }
 
-# Hold the placed partition to its floorplan and scan targets
+# Hold the partition to its floorplan and scan targets
+# The chains are ordered by gate group after the clock tree, so the check reads that stage.
 floorplan_partition() {
-  $CI_MAKE place-def-plane_decoder && check_floorplan "$OUT/plane_decoder/2_place.def"
+  $CI_MAKE cts-def-plane_decoder && check_floorplan "$OUT/plane_decoder/3_cts.def"
 }
 
+# Check one DEF, and write its chain listing when a file is given
 check_floorplan() {
-  local def=$1
+  local def=$1 listing=${2:-}
   FLOORPLAN_DEF=$def FLOORPLAN_BLOCK=plane_decoder FLOORPLAN_SETTINGS=flow/plane_decoder/setup.tcl \
-    openroad -no_splash -threads "$CHECK_THREADS" -exit scripts/check_floorplan.tcl
+    FLOORPLAN_CHAIN_LIST=$listing openroad -no_splash -threads "$CHECK_THREADS" -exit scripts/check_floorplan.tcl
+}
+
+# Exchange the places of two scan flops of different gate groups
+# Each flop is taken from inside a run of its group in the chain listing, and the SI entries of
+# both flops and of their successors change nets, so each flop splits the other's group and
+# every chain stays whole. Exchanging the two SI entries alone would split the chains instead
+# (a loop, or two chains that swap tails), which leaves every group in one run.
+swap_scan_flops() {
+  local def=$1 listing=$2
+  local picks
+  picks=$(awk -F '\t' '
+    { chain[NR] = $1; flop[NR] = $3; group[NR] = $4 }
+    END {
+      for (row = 2; row < NR; row++) {
+        if (chain[row - 1] != chain[row] || chain[row + 1] != chain[row]) continue
+        if (group[row - 1] != group[row] || group[row + 1] != group[row]) continue
+        if (first == "") { first = row; continue }
+        if (group[row] == group[first]) continue
+        printf "%s\t%s\t%s\t%s\t%s\t%s\n", flop[first], flop[first + 1], flop[row], flop[row + 1], group[first], group[row]
+        exit 0
+      }
+      exit 1
+    }' "$listing") || { echo "floorplan fault: no two flops of different groups inside their runs" >&2; return 1; }
+  local first first_next second second_next first_group second_group
+  IFS=$'\t' read -r first first_next second second_next first_group second_group <<< "$picks"
+  echo "floorplan fault: $first ($first_group) and $second ($second_group) change places" >&2
+  FIRST=$first FIRST_NEXT=$first_next SECOND=$second SECOND_NEXT=$second_next awk '
+    BEGIN {
+      partner[ENVIRON["FIRST"]] = ENVIRON["SECOND"]
+      partner[ENVIRON["SECOND"]] = ENVIRON["FIRST"]
+      partner[ENVIRON["FIRST_NEXT"]] = ENVIRON["SECOND_NEXT"]
+      partner[ENVIRON["SECOND_NEXT"]] = ENVIRON["FIRST_NEXT"]
+    }
+    /^NETS / { nets = 1 }
+    /^END NETS/ { nets = 0 }
+    nets {
+      for (k = 1; k + 2 <= NF; k++) {
+        if ($k == "(" && $(k + 2) == "SI" && ($(k + 1) in partner)) {
+          $(k + 1) = partner[$(k + 1)]
+          moved++
+          k += 2
+        }
+      }
+    }
+    { print }
+    END {
+      if (moved != 4) {
+        printf "floorplan fault: %d of 4 SI entries moved\n", moved > "/dev/stderr"
+        exit 1
+      }
+    }' "$def"
 }
 
 # Expect the floorplan check to fail on a damaged copy of the DEF
 # The first copy mirrors the first bank, so that its pins turn away from their channel; the
-# second moves rst_n to the south edge.
+# second moves rst_n to the south edge; the third interleaves two gate groups in the chains. A
+# copy shows nothing when the undamaged DEF already fails with its message, so that counts as a
+# failure too.
 floorplan_faults() {
-  local def=$OUT/plane_decoder/2_place.def folder=$OUT/floorplan_fault
+  local def=$OUT/plane_decoder/3_cts.def folder=$OUT/floorplan_fault
   local result=0
+  $CI_MAKE cts-def-plane_decoder || return 1
   mkdir -p "$folder"
+  rm -f "$folder"/*.def "$folder"/*.log "$folder/chains.txt"
+
+  # Check the undamaged DEF for its chain listing and its own failures
+  echo "floorplan fault: checking the undamaged DEF"
+  check_floorplan "$def" "$folder/chains.txt" > "$folder/undamaged.log" 2>&1
+  tail -n 1 "$folder/undamaged.log"
 
   sed -E '0,/fakeram_256x128 \+ (FIXED|PLACED) /{/fakeram_256x128 \+ (FIXED|PLACED) /{s/\) FN ;/) N ;/;t;s/\) N ;/) FN ;/}}' \
     "$def" > "$folder/bank_turned.def"
   sed -E '/^ *- rst_n \+ NET/,/PLACED/s/PLACED \( ([0-9]+) [0-9]+ \) [A-Z]+ ;/PLACED ( \1 42 ) N ;/' \
     "$def" > "$folder/port_south.def"
+  if [ -s "$folder/chains.txt" ]; then
+    swap_scan_flops "$def" "$folder/chains.txt" > "$folder/scan_swapped.def" || rm -f "$folder/scan_swapped.def"
+  fi
 
-  for fault in "bank_turned:FAIL bank channel" "port_south:FAIL port edge"; do
+  for fault in "bank_turned:FAIL bank channel" "port_south:FAIL port edge" "scan_swapped:FAIL scan groups"; do
     local name=${fault%%:*} expected=${fault#*:}
+    if [ ! -s "$folder/$name.def" ]; then
+      echo "floorplan fault $name: no damaged copy was made"
+      result=1
+      continue
+    fi
+    if grep -q -F "$expected" "$folder/undamaged.log"; then
+      echo "floorplan fault $name: the undamaged DEF already fails with $expected"
+      result=1
+      continue
+    fi
     if cmp -s "$def" "$folder/$name.def"; then
       echo "floorplan fault $name: the copy is unchanged"
       result=1
@@ -153,7 +228,7 @@ floorplan_faults() {
       result=1
     fi
   done
-  if [ "$result" -eq 0 ]; then echo "floorplan fault: both damaged copies rejected"; fi
+  if [ "$result" -eq 0 ]; then echo "floorplan fault: all three damaged copies rejected"; fi
   return $result
 }
 
@@ -161,11 +236,13 @@ floorplan_faults() {
 # These steps share the partition's build folder, so they stay in one lane and run in order.
 build_lane() {
   step place-plane_decoder place_partition
+  step cts-plane_decoder --needs place-plane_decoder $CI_MAKE cts-plane_decoder
   step equivalence-plane_decoder --needs place-plane_decoder $CI_MAKE equivalence-plane_decoder
   step early-plane_decoder --needs place-plane_decoder early_partition
   step early-compositor --needs place-plane_decoder early_top
-  step floorplan-plane_decoder --needs place-plane_decoder floorplan_partition
-  step floorplan-fault --needs place-plane_decoder floorplan_faults
+  step floorplan-plane_decoder --needs cts-plane_decoder floorplan_partition
+  step floorplan-fault --needs cts-plane_decoder floorplan_faults
+  step hold-breakdown-fault --needs cts-plane_decoder $CI_MAKE ci-hold-breakdown
 }
 
 # Bench lane
