@@ -10,8 +10,11 @@ for closure and hand-off, with what was found and the check that now covers
 each. Rows G1 to G5 come from the review of the release 1.1 targets, and rows
 D1 to D11 from the review of the clock gating plan, which two reviewers who
 had no part in it worked through with only the requirements and the plan, one
-for function and one for timing and layout. Every fix is part of the
-specification.
+for function and one for timing and layout. Rows H1 to H5 come from the review
+of the release 1.2 targets, and rows K1 to K14 from the review of the chain
+order plan (section Test of the specification), which one reviewer who had no
+part in it worked through with only the requirements and the plan. Every fix
+is part of the specification.
 
 Bench runs are named by their ``test=`` plusarg. All twelve bench runs pass in
 both simulators. The other checks named below are the project's own checks
@@ -309,3 +312,98 @@ and the sign-off run.
      - Low
      - Gates are placed by the tree builder. The clock trunk report counts the nets below each gate down to the last cluster buffer and holds them to the trunk layers.
      - Clock trunk report
+   * - H1
+     - At about 0.08 um² a repair buffer, 2,000 hold buffers leave about 4,935 um² of partition cells, 52.5 to 52.6%. A count target passes while the 52% utilization misses.
+     - High, targets disagree
+     - Utilization is the binding area target, at most 52.40% to two decimals. The rest is closed by area recovery in the partition.
+     - Release 1.2 sign-off run, utilization in the release record
+   * - H2
+     - Hold cells with about 2.6 times the delay of a buffer repair the same delay in fewer cells, so a count target is met with the chains and bank clocks exactly as in 1.1.
+     - High, target met without the work
+     - No count target. The cause target is the links between gate groups in each chain, at most the chain plan's, counted in the routed netlist. Hold repair is reported by class in cells, area and delay.
+     - Hold breakdown own check, CI floorplan and scan check on the clock tree stage
+   * - H3
+     - Top flat setup is +23.0 ps with repair at a 5 ps margin, so any downsizing at the top breaks a +20 ps floor, and in the partition it can take +78.6 ps toward +5 ps.
+     - Medium-high, margin given away
+     - Area recovery in the partition only, at a setup margin of 45 ps, which covers the 40 ps floor and the layout-to-sign-off gap of release 1.1 (sign-off read 4.4 ps better than the layout). Floors of +40 ps in the partition, +25 ps at the top and +15 ps in flat timing.
+     - Release 1.2 sign-off run, flat timing own check
+   * - H4
+     - Power bounds equal to the 1.1 figures sit inside the drift of a rebuilt tree, while the removed repair saves about 0.03 mW.
+     - Medium, target untestable
+     - Bounds at 1.1 plus 0.5% (36.1 and 173.7 mW, idle 1.85 and 2.21 mW). The saving is given per class from sign-off's instance tables.
+     - Release 1.2 sign-off run and idle configurations, hold breakdown
+   * - H5
+     - CI walked the chains on the globally placed partition. With chains ordered after the tree, no final chain exists there.
+     - Medium, CI loses its chain rule
+     - CI's layout lane takes the partition through the clock tree, and the floorplan and scan check walks the chains there with the group rule and a damaged copy that must fail it.
+     - CI steps cts-plane_decoder, floorplan-plane_decoder and floorplan-fault
+   * - K1
+     - Each partition chain starts on its latest group and ends on its earliest, so the twelve joins between partitions at the top launch early and capture late, the unsafe way for hold.
+     - High if unrepaired
+     - The joins are port paths with the shift mode's budgets, and hold repair pads them where they fall short. At the routed stage the partition holds 4 hold buffers on ``scan_in`` and the top none on the partitions' scan pins (hold breakdown, class 4). No lockup latch is added.
+     - Sign-off slack in shift mode at both levels, hold breakdown
+   * - K2
+     - The table counted no links for the top's chains 0 to 3 besides those inside the partitions, but each chain has three joins between partitions.
+     - Medium, count wrong
+     - The table lists the joins. They are partition pins to partition pins and are counted as port paths, not as links between groups.
+     - Specification, section Test
+   * - K3
+     - The plan gave no budgets for the scan ports, no place for them and no source of repeaters on long new links.
+     - Medium
+     - None needed in the plan. The functional and shift constraints already budget ``scan_in`` and ``scan_out`` at both levels, the partition's ports lie on its north edge, and repair buffers long links after the order.
+     - Sign-off port budgets and slack in both modes
+   * - K4
+     - Group means do not fix each link's direction, the corner of the arrivals was not named, and groups of equal arrival had no rule, so a rebuild could change the order.
+     - Medium
+     - Arrivals are the early ones at SS on estimated wires after the tree, and ties go by the gate's name. The run ends are not chosen by cluster arrival. The routed partition has 21 hold buffers on links between groups and the top 35.
+     - Hold breakdown (class 2) of the release run
+   * - K5
+     - Capture with every gate closed.
+     - None
+     - Only free flops capture, gated flops keep their value, and the test program models the gate's latch, as the specification already states.
+     - None needed
+   * - K6
+     - A group smaller than a chain's share, and one larger than a chain.
+     - None
+     - Both stay one run in each chain. The 3,401-flop pipe group runs over two chains.
+     - CI floorplan and scan check
+   * - K7
+     - The trunk rule under the reordered links.
+     - None
+     - Scan links and hold buffers are data nets, and the order changes no clock net.
+     - Clock trunk report
+   * - K8
+     - A flop with no gate above it.
+     - None
+     - It joins the free group of its clock, which comes last because its arrival is earliest.
+     - CI floorplan and scan check
+   * - K9
+     - The rule against ending on a synchronizer's first stage named chain 4 only, and said nothing when no other flop of the group can take the end.
+     - Low
+     - The rule covers chains 4 and 5, and the clock tree stage stops with an error when the group has no other flop.
+     - Sign-off crossings check
+   * - K10
+     - The top's order file cannot list the flops of chains 0 to 3 from the top netlist, where the partitions are macros, and an ECO could leave it stale.
+     - Medium
+     - The top's file lists the partition instances of chains 0 to 3 in order, the partition's file gives the flops inside, and both are written from the routed netlists of every layout.
+     - Hand-off package, scan shift own checks
+   * - K11
+     - Equivalence fails on the scan outputs, which are tied in the RTL and driven by the chains in the netlist.
+     - None
+     - Already so: the equivalence run holds ``scan_en`` at 0 and takes the scan outputs off both designs.
+     - CI equivalence step
+   * - K12
+     - Keeping links between groups few had no testable limit.
+     - Low
+     - The limit is the groups less one for each level and one run per group in each chain, checked in CI and by the hold breakdown in the routed netlists.
+     - CI floorplan and scan check, hold breakdown
+   * - K13
+     - The fall of ``scan_en`` between the last shift edge and the capture edge reaches 7,258 scan-enable pins and the gates' test enables, and is timed in neither mode.
+     - Low
+     - Not fixed in release 1.2. The shift mode holds ``scan_en`` at 1 and the functional mode at 0, so the change is untimed, as in release 1.1. It stays open.
+     - Not covered
+   * - K14
+     - Balance arithmetic.
+     - None
+     - 7,258 flops give chains of 1,814 or 1,815 flops, so the top's chains 0 to 3 hold 7,256 or 7,260.
+     - CI floorplan and scan check

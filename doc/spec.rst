@@ -1146,8 +1146,10 @@ to 145 ps between macro pins and registers, because the trees have few nets
 near the macro pins at the needed arrival. The macro gates drive their pins
 directly, sized by repair for the clock slew limit.
 
-The scan chains are stitched by location, so a chain crosses between gated
-and free branches, and shift hold at those links is repaired with buffers. The
+In release 1.1 the scan chains were stitched by location, so 3,419 of the
+partition's 7,258 links joined two gate groups (record ``hold_breakdown``),
+and shift hold at those links was repaired with buffers. The chains are now ordered by gate
+group after the clock tree (section Test). The
 clock trunk report counts a gate as a trunk cell and its output net as a trunk
 net, so every net from the root down to the last cluster buffer below any gate
 is held to the trunk layers, and the layout keeps those nets there net by net.
@@ -1244,7 +1246,8 @@ separate per clock and have no lockup latches. The RTL carries the scan ports.
 In the partition ``scan_in`` is unused and ``scan_out`` is tied to 0. The top
 passes chains 0 to 3 through the four partitions' scan ports in series and ties
 ``scan_out[5:4]`` to 0. The flow replaces the flops with scan flops after the
-floorplan and stitches the chains by location after global placement.
+floorplan and orders the chains by clock-gate group after the clock tree, as
+described under Chain order below.
 
 .. list-table::
    :header-rows: 1
@@ -1265,8 +1268,92 @@ floorplan and stitches the chains by location after global placement.
      - 1
      - the top's ``pclk`` flops
 
-The placement stage prints the length of each chain as it stitches it. Shift
-runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+
+Chain order
+~~~~~~~~~~~
+
+A flop's gate group is the clock gate nearest above its clock pin, or the
+free branch of its clock when no gate is above it. Within one group the clock
+arrivals differ only by the leaf skew, so a link between two flops of one
+group needs little or no hold repair. A link from a free branch to a gated one
+captures on the later clock and needs about 43 ps of hold delay at FF in
+shift, so the chains are ordered to keep such links few and to point them the
+safe way.
+
+1. After global placement the flow stitches provisional chains by place. They
+   give the scan ports their buffers and the placer their wires.
+2. After the clock tree is built, and before timing repair, every link is
+   rebuilt. The scan flops of one clock are sorted by gate group. The groups
+   follow one another from the latest mean clock arrival to the earliest, so
+   that a link between groups launches no earlier than it captures. The
+   arrivals are the early ones at SS on the estimated wires after the tree,
+   and groups of equal arrival go by the name of their gate, so that a rebuild
+   gives the same order.
+3. Within a group, the leaf clusters (the flops on one leaf clock net) are
+   taken nearest first from the previous flop, and within a cluster the flops
+   are taken nearest first.
+4. The partition's sequence is cut into four chains of equal length, which
+   differ by one flop at most. The top's chains 4 and 5 each take the whole
+   sequence of their clock.
+5. The port buffers stay. Repeaters that only drove old links are removed,
+   and hold repair follows on the new links.
+
+Each group's flops therefore form one run in each chain, and a chain has one
+link between groups fewer than the groups that it holds. A level has at most
+one link between groups fewer than its groups of that clock, whatever the
+number of chains. A link between groups stands only where one group's run
+ends and the next begins. A group that has fewer flops than a chain's share
+simply shares its chain with the next groups, and a large group runs on into
+the next chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Links between groups, at most
+   * - Partition, each of 0 to 3
+     - 1,814 or 1,815
+     - the chain's groups less one, 26 over the four chains
+   * - Top, 0 to 3
+     - four partition chains of one index, 7,256 or 7,260
+     - those of the four partition chains, and the three joins between
+       partitions
+   * - Top, 4
+     - every top ``clk`` scan flop
+     - the ``clk`` groups less one
+   * - Top, 5
+     - every top ``pclk`` scan flop
+     - the ``pclk`` groups less one
+
+The top's chains 0 to 3 still pass through ``u_plane0`` to ``u_plane3`` in
+that order, because the top netlist joins the partitions' scan ports and the
+order inside a partition does not change them. Since every partition chain
+holds 1,814 or 1,815 flops, chains 0 to 3 stay balanced within four flops.
+Neither chain 4 nor chain 5 may end on a synchronizer's first stage. If the
+order puts one there, the last other flop of the same group takes the end, so
+the group stays one run. If the group holds no such flop, the clock tree
+stage stops with an error.
+
+Each partition chain starts on its latest group and ends on its earliest, so
+at the top the join from one partition's ``scan_out[j]`` to the next
+partition's ``scan_in[j]`` captures on a later clock than it launches. These
+twelve joins, and every chain end at a port, are timed in the shift mode
+through the partition's port budgets and repaired for hold like any other
+port path. The hold buffers on partition pins are counted by the hold
+breakdown (record ``hold_breakdown``).
+
+Every scan flop is ``SDFHx*`` with only an inverted output, so the data
+inverts at each flop. The test program receives, for each level, the order
+file written from the routed netlist: every chain's ports, its flops in shift
+order and the polarity at each flop. The top's file lists chains 0 to 3 as
+the partition instances that they pass, in order, with the partition's own
+file giving the flops inside. Both files are written again with every layout,
+ECO rounds included, and the scan shift run on the routed netlists flushes
+every chain that they list. Capture does not depend on the order. A
+flop behind a closed gate keeps its value in capture, as described under
+Clock gating.
 
 In ``test_mode`` the reset pins drive the internal resets directly. The reset
 synchronizers, those of the crossing's reset request included, pass their pin
