@@ -203,7 +203,7 @@ OWN_CHECKS := clock-trunks-plane_decoder clock-trunks-compositor reserved-m7 han
 	flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff \
 	slvt-share-plane_decoder slvt-share-compositor channel-width view-timing latency \
 	scan-shift-plane_decoder scan-shift-compositor assertions bench-second-simulator frame-count-wrap \
-	hold-breakdown
+	hold-breakdown scan-chain-order
 
 define block_check_rules
 clock-trunks-$(1):
@@ -382,7 +382,7 @@ own-checks:
 # message. A crash or a missing file does not count as seen failing.
 NEGATIVE := $(OWN)/negative
 OWN_NEGATIVES := clock-trunks reserved-m7 handoff-sdc flat-timing slvt-share channel-width view-timing latency \
-	scan-shift assertions frame-count-wrap hold-breakdown
+	scan-shift assertions frame-count-wrap hold-breakdown scan-chain-order
 
 # Expect a failure with a message: command, log, message
 expect_failure = if ( $(1) ) > $(2) 2>&1; then echo "negative: the check passed on a damaged input"; exit 1; fi; \
@@ -467,6 +467,26 @@ negative-hold-breakdown: hold-breakdown-delays
 	sed -e 's/^endmodule/ BUFx2_ASAP7_75t_R hold999999 (.A(cfg_valid),\n    .Y(hold_unloaded));\nendmodule/' \
 	  $(ROUTED)/plane_decoder/final.v > $(NEGATIVE)/hold_breakdown/unloaded.v
 	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unloaded.v,$(ROUTED)/compositor/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unloaded.log,'hold buffer hold999999 fits no class')
+
+# Let a partition flop and the flop after it exchange their SI nets, so that the first flop shifts
+# from its own output and the chain passes it by
+negative-scan-chain-order:
+	mkdir -p $(NEGATIVE)/scan_chain_order
+	awk 'function net(line) { line = substr(line, index(line, ".SI(") + 4); return substr(line, 1, index(line, ")") - 1) } \
+	  FNR == 1 { pass++; flop = "" } \
+	  FNR == 1 && pass == 2 { for (name in output) if (output[name] in reader && (first == "" || order[name] < order[first])) first = name; \
+	    if (first == "") { print "negative: no two neighbouring scan flops found" > "/dev/stderr"; exit 1 } \
+	    second = reader[output[first]]; moved[first] = output[first]; moved[second] = input[first] } \
+	  /^ SDFH/ { flop = $$2; order[flop] = FNR } \
+	  pass == 1 && flop != "" && /\.QN\(/ { line = $$0; sub(/.*\.QN\(/, "", line); output[flop] = substr(line, 1, index(line, ")") - 1) } \
+	  pass == 1 && flop != "" && /\.SI\(/ { input[flop] = net($$0); reader[net($$0)] = flop } \
+	  pass == 2 && flop in moved && /\.SI\(/ { at = index($$0, ".SI(") + 3; rest = substr($$0, at + 1); \
+	    $$0 = substr($$0, 1, at) moved[flop] substr(rest, index(rest, ")")); changed++ } \
+	  pass == 2 { print } \
+	  /\);$$/ { flop = "" } \
+	  END { if (changed != 2) { print "negative: " changed + 0 " SI connections changed, not 2" > "/dev/stderr"; exit 1 } }' \
+	  $(FINAL_V_plane_decoder) $(FINAL_V_plane_decoder) > $(NEGATIVE)/scan_chain_order/final.v
+	$(call expect_failure,$(call scan_chain_order,$(NEGATIVE)/scan_chain_order/final.v,$(FINAL_V_compositor),$(NEGATIVE)/scan_chain_order),$(NEGATIVE)/scan_chain_order/run.log,'plane_decoder: 1 of [0-9]* scan flops on no chain')
 
 # Copy the RTL and apply a patch: folder, patch
 define patched_rtl
