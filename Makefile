@@ -213,12 +213,25 @@ doc-pictures:
 	done
 .PHONY: doc-pictures
 
+# Scan chain order of both levels: partition netlist, top netlist, report folder
+# The layout rebuilds every scan link after the clock tree, so the order is written again from the
+# routed netlists for each package.
+scan_chain_order = python3 -B scripts/scan_chain_order.py \
+	--lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_128x64.lef \
+	--partition $(1) --top $(2) --commit $(LAYOUT_COMMIT) --report-dir $(3)
+
+scan-chain-order:
+	$(call scan_chain_order,$(FINAL_V_plane_decoder),$(FINAL_V_compositor),$(HANDOFF_REPORTS))
+.PHONY: scan-chain-order
+
 # Hand-off package of both levels
 # The package takes the reports, the sign-off verdicts and the own checks' transcript as make signoff
 # left them, and stops if one is missing or was made from another layout than the one it packages.
+# The scan chain order is written here, once the layouts are complete.
 # Its file list is the table of the section Hand-off package in doc/integration.rst.
 HANDOFF := $(BUILD)/handoff
 handoff: gds views top-views handoff-sdc
+	$(call scan_chain_order,$(FINAL_V_plane_decoder),$(FINAL_V_compositor),$(HANDOFF_REPORTS))
 	python3 -B scripts/handoff_package.py --build $(BUILD) --out $(HANDOFF) --sdc $(HANDOFF_SDC) \
 	  --reports $(HANDOFF_REPORTS) --signoff $(BUILD)/signoff --own-checks $(OWN_TRANSCRIPT) \
 	  --doc doc/integration.rst --commit $(LAYOUT_COMMIT)

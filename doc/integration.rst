@@ -252,8 +252,26 @@ Test
 
 Each partition has four chains of its own ``clk`` flops, which the top joins
 in series, so chains 0 to 3 pass through all four partitions. Chains 4 and 5
-hold the top's own flops. The chains are stitched by location after placement,
-and the placement log gives each chain's length.
+hold the top's own flops.
+
+Your test program takes the order of the flops from the hand-off package,
+which holds one order file for each level, written from the routed netlists by
+``make scan-chain-order``. Each file gives every chain's input and output port
+and its flops in shift order, each with its position, its clock-gate group and
+its polarity, the number of inversions from the input port. Every scan flop
+has only an inverted output, so the polarity changes at each flop, and
+inverters on the links add to it. The top's file lists chains 0 to 3 as the
+partitions that they pass, in order, with the partition chain that each one
+enters, the inverters between partitions and the polarity at each entry. The
+partition's file gives the flops inside. Each file names the netlist that it
+was written from by its SHA-256 digest, so use the files of the same package
+as the netlists.
+
+Release 1.2 changes the order. The chains are now ordered by clock-gate group
+after the clock tree (the specification's section Test), so the order of
+release 1.1 no longer applies, and the order changes with every layout. The
+lengths are unchanged: each partition chain holds 1,814 or 1,815 flops, so
+chains 0 to 3 hold 7,256 or 7,260.
 
 The timing modes are functional and scan shift. In shift both clocks run at
 100 MHz with ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn``
@@ -382,9 +400,9 @@ Hand-off views
 --------------
 
 Each level is handed off as GDS, LEF, a Liberty view at SS, TT and FF, the
-final netlist, its SPEF and stand-alone constraints for each mode and corner.
-``make handoff`` collects them after ``make signoff``, and the section
-Hand-off package lists every file.
+final netlist, its SPEF, stand-alone constraints for each mode and corner and
+the order of its scan chains. ``make handoff`` collects them after ``make
+signoff``, and the section Hand-off package lists every file.
 
 Each timing view is written in a session that holds that corner alone, from the
 functional constraints without their driving cells, with the routed level's
@@ -536,6 +554,8 @@ it after ``make signoff``: it takes the two reports, the sign-off verdicts and
 the own checks' transcript as that run left them, and stops with an error if
 one is missing or was made from another layout than the one it packages. The
 layouts are compared by the SHA-256 digest of their DEF, GDS, netlist and SPEF.
+The scan chain order of both levels is written again from the routed netlists
+each time, and no package is written if a chain is broken.
 The package needs none of the project's tools to be read. The file
 ``MANIFEST`` holds the table at the end of this section, and the package must
 hold exactly the files that the table names.
@@ -700,6 +720,11 @@ are the kit's, and you take them from the kit.
      - clock trunk layer report (M5 and M6)
      - layout
      - leaf nets, wiring inside cells, via length
+   * - ``plane_decoder/scan_chains_plane_decoder.txt``
+     - order of the four chains: ports, and every flop in shift order with its
+       position, clock-gate group and polarity
+     - scan shift
+     - the buffers on the links, which do not change the data
    * - ``compositor/compositor.gds``
      - layout of the routed top with the four partitions merged in
      - all corners and modes
@@ -760,6 +785,12 @@ are the kit's, and you take them from the kit.
      - reserved M7 band report
      - layout
      - the band obstructions themselves and the insides of cells and macros, which hold nothing on M7
+   * - ``compositor/scan_chains_compositor.txt``
+     - order of the six chains: chains 0 to 3 as the partition chains that they
+       pass, with the inverters between partitions, and chains 4 and 5 flop by
+       flop
+     - scan shift
+     - the flops inside the partitions, which are in scan_chains_plane_decoder.txt
    * - ``signoff.txt``
      - sign-off verdict and check results of both levels, with the digests of the layouts judged
      - all

@@ -1318,8 +1318,8 @@ the next chain.
      - the chain's groups less one, 26 over the four chains
    * - Top, 0 to 3
      - four partition chains of one index, 7,256 or 7,260
-     - those of the four partition chains, and the three joins between
-       partitions
+     - those of the four partition chains; the three joins between
+       partitions are port paths
    * - Top, 4
      - every top ``clk`` scan flop
      - the ``clk`` groups less one

@@ -132,6 +132,23 @@ def check_report(path, build, level):
     return result.group(1)
 
 
+def check_chain_order(path, build, level):
+    text = read_text(path, "the scan chain order")
+    netlists = [("Netlist", level)] + ([("Partition netlist", LEVELS[0])] if level != LEVELS[0] else [])
+    for label, source in netlists:
+        match = re.search(rf"^{label}: .*\(sha256 (\w+)\)$", text, re.MULTILINE)
+        if not match:
+            fail(f"{path} names no digest of its {label.lower()}")
+        if match.group(1) != digest(os.path.join(build, source, "final.v")):
+            fail(f"{path} is of another {source} netlist than the one packaged")
+    if not re.search(r"^Commit: \S+", text, re.MULTILINE):
+        fail(f"{path} names no commit")
+    result = re.search(r"^Result: PASS, (\d+) chains, (\d+) scan flops", text, re.MULTILINE)
+    if not result:
+        fail(f"{path} has no passing result line")
+    return f"{result.group(1)} chains, {result.group(2)} scan flops"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
@@ -175,6 +192,14 @@ def main():
         result = check_report(source, build, level)
         copy(source, os.path.join(out, level, name))
         progress(f"copied {name}, result {result}")
+
+    # Copy the scan chain order of each level, written from the packaged netlists
+    for level in LEVELS:
+        name = f"scan_chains_{level}.txt"
+        source = os.path.join(arguments.reports, name)
+        chains = check_chain_order(source, build, level)
+        copy(source, os.path.join(out, level, name))
+        progress(f"copied {name}, {chains}")
 
     # Write the sign-off verdicts and the own checks' results
     lines = []
