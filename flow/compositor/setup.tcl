@@ -50,6 +50,12 @@ set timing_corners {SS FF}
 set setup_margin 5
 set hold_margin 10
 
+# Repair the core inputs' hold against an earlier clock
+# Flat timing across the levels takes the port budgets from the mean arrival of every register, the
+# partitions' too, which lies about 8 ps earlier at FF than this level's own. The inputs whose
+# minimum delay is 0 are repaired 15 ps further, so that they keep their hold in flat timing too.
+set port_hold_margins {clk {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rid* m_axi_rresp* m_axi_rlast pix_ready} 15}
+
 # Routing
 set routing_adjustment 0.25
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

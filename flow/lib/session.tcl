@@ -4,7 +4,8 @@
 # The functional constraints hold scan_en at 0, which hides its buffer tree's slew from repair.
 # Layout sessions lift that case, so that repair sees the tree and shift paths get hold repair.
 # Chain inputs that the functional constraints tie get the shift mode's delay of 0 from the mean
-# arrival of their clock, so that their ports get buffers and their hold is repaired.
+# arrival of their clock, so that their ports get buffers and their hold is repaired. Inputs with a
+# hold margin of their own get a minimum delay that much below 0.
 proc read_constraints {} {
   read_sdc $::sdc_file
   set enable [get_ports -quiet scan_en]
@@ -13,6 +14,9 @@ proc read_constraints {} {
     set inputs [get_ports $names]
     unset_case_analysis $inputs
     set_input_delay {*}[at_mean_arrival $clock] 0 $inputs
+  }
+  foreach {clock names margin} $::port_hold_margins {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [get_ports $names]
   }
 }
 

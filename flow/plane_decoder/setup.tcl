@@ -32,6 +32,7 @@ set clock_max_skew 30
 set timing_corners {SS FF}
 set setup_margin 45
 set hold_margin 10
+set port_hold_margins {}
 
 # Routing
 set routing_adjustment 0.25
