@@ -1289,7 +1289,12 @@ safe way.
    that a link between groups launches no earlier than it captures. The
    arrivals are the early ones at SS on the estimated wires after the tree,
    and groups of equal arrival go by the name of their gate, so that a rebuild
-   gives the same order.
+   gives the same order. The top's 88 groups are small and spread over the
+   band above the partitions, and a strict order would cross the band at
+   almost every group. There the next group is the nearest of those whose
+   mean arrival lies within 10 ps of the latest one left, so a link between
+   groups may capture up to 10 ps later than it launches, about the leaf skew
+   within one group, and hold repair covers it.
 3. Within a group, the leaf clusters (the flops on one leaf clock net) are
    taken nearest first from the previous flop, and within a cluster the flops
    are taken nearest first.

@@ -28,7 +28,7 @@ estimate_parasitics -placement
 foreach {chain clock} {4 clk 5 pclk} {
   set inputs [list "scan_in\[$chain\]"]
   set outputs [list "scan_out\[$chain\]"]
-  set walk [order_by_gate_group [scan_flop_entries $clock] {*}[port_centre $inputs]]
+  set walk [order_by_gate_group [scan_flop_entries $clock] {*}[port_centre $inputs] $scan_group_window]
   relink_scan_chains [list [keep_stage_off_end $walk $sync_first_stages]] $inputs $outputs
 }
 save_stage [file join $block_dir 3_1_scan_order.odb]

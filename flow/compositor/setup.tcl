@@ -16,7 +16,11 @@ set macro_libs [dict create \
   fakeregfile_128x64 [kit_file lib NLDM fakeregfile_128x64.lib] \
   plane_decoder [file join $partition_views plane_decoder_ss.lib]]
 
-set signal_layers M2-M7
+# Keep signals off M7
+# After the reserved bands and the supply straps, about one M7 track in six is free, and the clock
+# trunks need those for every north-south run. With signals on M7 as well, the router took trunk
+# runs down to M5 at 27 nets in the band above the partitions.
+set signal_layers M2-M6
 set clock_trunk_layers {M6 M7}
 
 # Reserve 16 of every 48 M7 tracks
@@ -35,6 +39,12 @@ set tied_chain_inputs [list \
 # Keep chains off synchronizer first stages
 set sync_first_stages {*_sync.stage*}
 
+# Order the chains by gate group within 10 ps
+# The top's 88 gate groups are small and spread over the band, so a strict order by arrival crosses
+# the band at nearly every group and crowds the routes above the partitions. Groups whose mean
+# arrivals lie within 10 ps, about the leaf skew inside one group, are taken nearest first.
+set scan_group_window 10
+
 set place_density 0.60
 
 # Clock trees
@@ -49,6 +59,7 @@ set clock_max_skew 30
 set timing_corners {SS FF}
 set setup_margin 5
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Repair the core inputs' hold against an earlier clock
 # Flat timing across the levels takes the port budgets from the mean arrival of every register, the

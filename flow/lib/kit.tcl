@@ -73,13 +73,12 @@ proc save_stage {path} {
   puts "flow: wrote $path"
 }
 
-# Repair hold with the kit's hold buffers
+# Repair hold, with the kit's hold buffers where the level allows them
 # The hold buffers are barred with the other narrow cells, so that no other repair picks them. They
 # give about one and a half times the delay of a buffer per unit of area, so hold repair alone may
-# use them.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# use them, from the level's list.
 proc repair_hold {margin} {
-  unset_dont_use $::hold_cells
+  if {[llength $::hold_cells]} { unset_dont_use $::hold_cells }
   repair_timing -hold -hold_margin $margin
-  set_dont_use $::hold_cells
+  if {[llength $::hold_cells]} { set_dont_use $::hold_cells }
 }

@@ -260,9 +260,11 @@ proc nearest_walk {entries x y {x_index 3} {y_index 4}} {
 
 # Order scan flops by gate group, leaf cluster and place
 # Groups follow one another from the latest clock to the earliest, so that a link between two
-# groups launches no earlier than it captures, and groups of equal arrival go by name. Within a
-# group the leaf clusters and, within a cluster, the flops are taken nearest first.
-proc order_by_gate_group {entries x y} {
+# groups launches no earlier than it captures, and groups of equal arrival go by name. With a
+# window in ps, the next group is the nearest of those within the window of the latest one left,
+# so a link may capture up to the window later than it launches. Within a group the leaf clusters
+# and, within a cluster, the flops are taken nearest first.
+proc order_by_gate_group {entries x y {window 0}} {
   set groups [dict create]
   foreach entry $entries { dict lappend groups [lindex $entry 1] $entry }
   set ranked {}
@@ -271,11 +273,28 @@ proc order_by_gate_group {entries x y} {
     foreach entry $members { set sum [expr {$sum + [lindex $entry 5]}] }
     lappend ranked [list $group [expr {$sum / [llength $members]}]]
   }
+  set remaining [lsort -real -decreasing -index 1 [lsort -dictionary -index 0 $ranked]]
   set sequence {}
-  set ranked [lsort -real -decreasing -index 1 [lsort -dictionary -index 0 $ranked]]
-  foreach item $ranked {
+  while {[llength $remaining]} {
+    set pick 0
+    if {$window > 0} {
+      set earliest [expr {[lindex $remaining 0 1] - $window * 1e-12}]
+      set best {}
+      set index 0
+      foreach item $remaining {
+        if {[lindex $item 1] < $earliest} break
+        set distance [nearest_distance [dict get $groups [lindex $item 0]] $x $y]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set pick $index
+        }
+        incr index
+      }
+    }
+    set group [lindex $remaining $pick 0]
+    set remaining [lreplace $remaining $pick $pick]
     set clusters [dict create]
-    foreach entry [dict get $groups [lindex $item 0]] { dict lappend clusters [lindex $entry 2] $entry }
+    foreach entry [dict get $groups $group] { dict lappend clusters [lindex $entry 2] $entry }
     set centres {}
     dict for {leaf members} $clusters {
       set sum_x 0
@@ -294,6 +313,16 @@ proc order_by_gate_group {entries x y} {
     }
   }
   return $sequence
+}
+
+# Find the distance from a point to the nearest of some entries
+proc nearest_distance {entries x y} {
+  set best {}
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 3] - $x) + abs([lindex $entry 4] - $y)}]
+    if {$best eq "" || $distance < $best} { set best $distance }
+  }
+  return $best
 }
 
 # Cut an ordered sequence into chains of equal length

@@ -32,6 +32,7 @@ set clock_max_skew 30
 set timing_corners {SS FF}
 set setup_margin 45
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set port_hold_margins {}
 
 # Routing
