@@ -346,10 +346,11 @@ Each level leaves these layers to the level above:
      - M1 to M6 signals and supply, the line banks up to M4
      - M7 to M9 over the whole partition
    * - Top
-     - M1 to M7 signals, M7 supply straps outside the reserved bands, M8 and M9 power mesh
+     - M1 to M6 signals, M6 and M7 clock trunks, M7 supply straps outside the reserved bands, M8 and M9 power mesh
      - the reserved M7 bands only
 
-The block routes signals on M1 to M7. Bands of M7 tracks over the whole
+The block routes signals on M1 to M6 and its clock trunks on M6 and M7, which
+take the M7 tracks that the bands and straps leave. Bands of M7 tracks over the whole
 height are left empty of every block wire, via and strap, and are yours for the
 display and NoC nets that cross the block. Counted from the west edge from
 track 0, tracks 5 to 20 of every 48 form a band, so 211 bands hold 3,376 of
