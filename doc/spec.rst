@@ -845,13 +845,13 @@ and its channels need 34 um of it, so the band is 222 rows (59.94 um).
    * - M7 over the outline
      - chip nets
      - 10,106, of which 3,376 reserved
-     - 6,730 left to the top, about half of them under its supply straps
+     - 6,730 left to the top, about three in four of them under its supply straps
 
 The west and east pins lie between 206 and 260 um up their edges, beside the
 band. The M7 bands take tracks 5 to 20 of every period of 48, so 211 whole
 bands fit in the outline with 5 tracks spare at each edge and 33.41% of the
 tracks are reserved. The reserved M7 check reports this against the one-third
-rule. The top's supply straps take about half of the remaining tracks, so
+rule. The top's supply straps take about three in four of the remaining tracks, so
 about one M7 track in six is free. Release 1.2 keeps the top's signals off M7
 and leaves those tracks to the north-south runs of the clock trunks. With
 signals on M7 as well, the router had taken such runs down to M5 at up to 29
