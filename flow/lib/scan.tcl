@@ -396,20 +396,23 @@ proc chain_entry_net {port_name} {
 }
 
 # Find the pin through which a chain's last flop drives its output port
-# The walk goes back from the port through the port buffer and repeaters to the first pin whose
-# net a scan flop drives.
+# The walk goes back from the port through the port buffer and the repeaters that serve the port
+# alone. It stops at the first net that also has other loads, such as a repeater that repair put
+# between the last flop and both the port and the flop's own logic, so that only the port's branch
+# moves to the new last flop.
 proc chain_exit_pin {port_name} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
   set pin [list bterm $bterm]
   set net [$bterm getNet]
   for {set step 0} {$step < 16} {incr step} {
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
     }
     if {$driver eq ""} break
     set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} { return $pin }
+    if {[string match SDFH* [[$inst getMaster] getName]] || $loads > 1} { return $pin }
     if {![is_data_repeater $inst]} break
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
