@@ -78,16 +78,16 @@ checks_space := $(subst ,, )
 EQ_JOB_LIBS_plane_decoder = $(subst $(checks_space),$(checks_comma) ,$(strip $(EQ_LIBS) $(EQ_MACRO_LIBS_plane_decoder)))
 
 define eqcheck_rules
-equivalence-$(1): $(CHECKS)/$(1)/2_place.v $$(RTL_$(1))
-	rm -rf $(CHECKS)/eqcheck/$(1)
-	mkdir -p $(CHECKS)/eqcheck/$(1)/inputs
+equivalence$(3)-$(1): $(CHECKS)/$(1)/$(2).v $$(RTL_$(1))
+	rm -rf $(CHECKS)/eqcheck$(3)/$(1)
+	mkdir -p $(CHECKS)/eqcheck$(3)/$(1)/inputs
 	$(GATESYN) ref --top $(1) $$(addprefix --lib ,$(EQ_LIBS) $$(EQ_MACRO_LIBS_$(1))) --blackbox $$(EQ_BOXES_$(1)) \
-	  --remove-port scan_out --findings $(CHECKS)/eqcheck/$(1)/findings.txt \
-	  -o $(CHECKS)/eqcheck/$(1)/inputs/reference.v $$(RTL_$(1)) \
-	  2>&1 | tee $(CHECKS)/eqcheck/$(1)/reference.log
+	  --remove-port scan_out --findings $(CHECKS)/eqcheck$(3)/$(1)/findings.txt \
+	  -o $(CHECKS)/eqcheck$(3)/$(1)/inputs/reference.v $$(RTL_$(1)) \
+	  2>&1 | tee $(CHECKS)/eqcheck$(3)/$(1)/reference.log
 	sed -E -e 's/^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out;/\1wire\2 scan_out;/' \
 	  -e '/^module $(1)\b/,/\);/{s/\bscan_out\b,?\s*//}' \
-	  $(CHECKS)/$(1)/2_place.v > $(CHECKS)/eqcheck/$(1)/inputs/netlist.v
+	  $(CHECKS)/$(1)/$(2).v > $(CHECKS)/eqcheck$(3)/$(1)/inputs/netlist.v
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -103,11 +103,38 @@ equivalence-$(1): $(CHECKS)/$(1)/2_place.v $$(RTL_$(1))
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
-	} > $(CHECKS)/eqcheck/$(1)/job.yaml
-	cd "$$$$(realpath $(CHECKS)/eqcheck/$(1))" && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
-.PHONY: equivalence-$(1)
+	} > $(CHECKS)/eqcheck$(3)/$(1)/job.yaml
+	cd "$$$$(realpath $(CHECKS)/eqcheck$(3)/$(1))" && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
+.PHONY: equivalence$(3)-$(1)
 endef
-$(eval $(call eqcheck_rules,plane_decoder))
+$(eval $(call eqcheck_rules,plane_decoder,2_place,))
+
+# The chain order rebuilds every scan link after the clock tree, so that stage is checked as well.
+$(eval $(call eqcheck_rules,plane_decoder,3_cts,-cts))
+
+# Expect the check to fail on a damaged clock tree stage
+# The copy exchanges the D nets of the first two scan flops, as a link rebuilt onto the wrong net
+# would, and the step passes only on a definite verdict other than equivalent.
+$(CHECKS)/plane_decoder/3_cts_fault.v: $(CHECKS)/plane_decoder/3_cts.v
+	awk 'NR == FNR { if ($$0 ~ /^ SDFH/) inside = 1; \
+	    if (inside && count < 2 && match($$0, /\.D\([^)]*\)/)) nets[++count] = substr($$0, RSTART + 3, RLENGTH - 4); \
+	    if ($$0 ~ /\);/) inside = 0; next } \
+	  { if ($$0 ~ /^ SDFH/) inside = 1; \
+	    if (inside && seen < 2 && $$0 ~ /\.D\(/) { seen++; sub(/\.D\([^)]*\)/, ".D(" nets[3 - seen] ")") } \
+	    if ($$0 ~ /\);/) inside = 0; print }' $< $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" -eq 2 || { echo "equivalence fault: the copy does not differ in two D pins"; exit 1; }
+
+$(eval $(call eqcheck_rules,plane_decoder,3_cts_fault,-cts-fault))
+
+equivalence-cts-fault: $(CHECKS)/plane_decoder/3_cts_fault.v
+	@if $(MAKE) --no-print-directory equivalence-cts-fault-plane_decoder > $(CHECKS)/eqcheck-cts-fault.log 2>&1; then \
+	  echo "equivalence fault: the damaged netlist passed"; exit 1; fi
+	@python3 -c "import json, sys; report = json.load(open('$(CHECKS)/eqcheck-cts-fault/plane_decoder/report.json')); \
+	  print('equivalence fault: verdict', report['verdict'], 'exit', report['exit_code']); \
+	  sys.exit(0 if report['verdict'] not in ('EQUIVALENT', '') and report['exit_code'] == 1 else 1)"
+	@echo "equivalence fault: the damaged clock tree stage was rejected"
+.PHONY: equivalence-cts-fault
+
 
 # Four-state simulation after reset
 # The simulator runs the bench in four states, so a control output that no reset reaches stays
