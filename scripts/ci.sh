@@ -238,6 +238,8 @@ build_lane() {
   step place-plane_decoder place_partition
   step cts-plane_decoder --needs place-plane_decoder $CI_MAKE cts-plane_decoder
   step equivalence-plane_decoder --needs place-plane_decoder $CI_MAKE equivalence-plane_decoder
+  step equivalence-cts-plane_decoder --needs cts-plane_decoder $CI_MAKE equivalence-cts-plane_decoder
+  step equivalence-cts-fault --needs cts-plane_decoder $CI_MAKE equivalence-cts-fault
   step early-plane_decoder --needs place-plane_decoder early_partition
   step early-compositor --needs place-plane_decoder early_top
   step floorplan-plane_decoder --needs cts-plane_decoder floorplan_partition
