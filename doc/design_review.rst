@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R12 are the
 findings of that review. Rows S1 to S4 are the findings of the second review,
 made after the architecture changed. Rows T1 to T7 are design faults that the
-project's own tests found later. Rows C1 to C14 are the weaknesses taken up
+project's own tests found later, and row T8 one that sign-off found in a
+record run of release 1.2. Rows C1 to C14 are the weaknesses taken up
 for closure and hand-off, with what was found and the check that now covers
 each. Rows G1 to G5 come from the review of the release 1.1 targets, and rows
 D1 to D11 from the review of the clock gating plan, which two reviewers who
@@ -147,6 +148,11 @@ and the sign-off run.
      - Medium, sign-off crossing check failed
      - Each bypass is an inverter and an and-or cell of the kit (``reset_bypass``), which synthesis keeps as drawn, so ``test_mode`` at 0 holds the pin's product term at 0.
      - Sign-off crossings on the routed top, the four-state reset check, and the test-mode frame of ``test=core_reset``, which a bypass stuck in functional mode fails
+   * - T8
+     - The chain order moved the input of a repair buffer that the old last flop of the top's chain 4 shared between ``scan_out[4]`` and its own hold path, so ``u_output_stage.entry[4][23]`` fed back another register's output. The scan shift check passed, because the chain itself was whole.
+     - High, wrong pixel bit
+     - The walk back from an output port stops at the first net with other loads, and only the port's branch moves to the new last flop. The partition's clock tree stage is now checked for equivalence in CI, with a damaged copy that must fail.
+     - Sign-off equivalence and gate-level bench at both levels, CI steps equivalence-cts-plane_decoder and equivalence-cts-fault
    * - C1
      - Top mutant 17 (``pop`` stuck at 1 in the feed router's ``header_high``) writes a header beat's upper half before it arrives. It shows only if the two halves of a beat reach a partition on separate cycles, which the feed distributor never does, so the mutant survives the bench.
      - Low, rests on the feed interface's rule that the halves come on consecutive cycles

@@ -1306,7 +1306,10 @@ safe way.
    differ by one flop at most. The top's chains 4 and 5 each take the whole
    sequence of their clock.
 5. The port buffers stay. Repeaters that only drove old links are removed,
-   and hold repair follows on the new links.
+   and hold repair follows on the new links. At each output port only the
+   branch that serves the port alone moves to the new last flop, so a repair
+   buffer that the old last flop shares with its own logic stays on that
+   flop.
 
 Each group's flops therefore form one run in each chain, and a chain has one
 link between groups fewer than the groups that it holds. A level has at most
