@@ -61,7 +61,7 @@ reason = "both reset pins assert asynchronously and release through a reset sync
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+reason = "scan flip-flops replace the plain ones after the floorplan, the chains are stitched by place after global placement, and every link is rebuilt by clock-gate group after the clock tree"
 
 # Supply bumps
 # Each rail has a bump every 50 um in both directions on its own M9 straps (VDD at x = 25 + 50i um, VSS at

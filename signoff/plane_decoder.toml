@@ -43,7 +43,7 @@ model = ["tb/macros/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+reason = "scan flip-flops replace the plain ones after the floorplan, the chains are stitched by place after global placement, and every link is rebuilt by clock-gate group after the clock tree"
 
 # Routed utilization
 # The specification plans 52% of the core for cells, taps and banks on the routed partition; a few points either
