@@ -47,3 +47,13 @@ compositor_flat_gap,2026-12-21,58ea617,compositor,signoff,34.9,0,,,,,worst setup
 mutant_proofs,2026-12-21,df5e91b,plane_decoder,mutants,,,,,,,formal proofs: partition mutants 20 and 26 and top mutant 93 equivalent under checked rules of use (k-induction); top mutant 21 equivalent (equivalence checker); four negative runs fail as they must
 view_output_load,2026-12-21,bd967fd,compositor,views,,,,,,,views read at the set load plus the output pin capacitance: every clock-to-output arc within 0.2 ps of the routed database (was up to 14.0 ps kinder at the old reading)
 own_checks_head,2026-12-21,d5df90b,compositor,own_checks,,,,,,,own checks 18 passed 0 failed at the head with the stricter view check and the new assertion checks; layouts with the release 1.1 digests
+plane_decoder_chain_order,2026-12-21,1619f06,plane_decoder,final,61.6,0,10.67,,0,4818,chains ordered by gate group after the tree with hold buffers and area recovery at a 45 ps setup margin: 742 hold buffers (1.1: 4136); 52.14% utilization; 26 links between groups (1.1: 3419)
+compositor_hold_margin_20,2026-12-21,e40d92e,compositor,final,45.6,0,17.46,,0,5228,attempt with a top hold margin of 20 ps for flat hold: 5251 hold buffers inserted after the tree; dropped
+compositor_port_hold_margin,2026-12-21,f5c5a6a,compositor,final,84.2,0,10.27,,0,4994,core inputs repaired 15 ps beyond the hold margin: flat hold at FF from -1.9 to +10.3 ps; flat setup +69.4 ps
+compositor_trunk_m7,2026-12-21,a2cccf9,compositor,final,88.4,0,8.54,,0,4961,signals off M7: all 192 clock trunk nets on M6-M7 (24 to 29 of 175 had left them with signals on M7)
+plane_decoder_bank_offset,2026-12-21,a2cccf9,plane_decoder,cts,48.3,0,10.28,,,4875,attempt at 2 threads: bank clock pins 50 ps early by a sink latency; 322 hold buffers after the tree (464) but tree latency 35 to 60 ps later at SS and 73 um2 more cells; not kept
+plane_decoder_record_1_2,2026-12-21,ab52dac,plane_decoder,signoff,65.8,0,10.6,0,0,4818,record run: SIGNOFF PASS (27 passed) with 35.83 mW and 52.14% utilization; the same DEF as at f4dcd7a
+compositor_record_1_2,2026-12-21,ab52dac,compositor,signoff,84.3,0,9.7,0,0,4969,record run: 27 passed and levels failed for want of a partition run on the same GDS; power levels and goals again after one: 172.54 mW
+ci_trial_f418b2d,2026-12-21,f418b2d,plane_decoder,ci,,,,,,,fresh clone and empty HOME: 20 passed 0 failed in 2021 s with CI_CORES=7 beside a sign-off run
+plane_decoder_release_1_2,2026-12-22,e390c75,plane_decoder,signoff,65.8,0,10.6,0,0,4818,clean clone and empty build: SIGNOFF PASS with --release (29 passed); record 21 of 21; 35.83 mW; idle 1.843 mW; 52.14% utilization; 742 hold buffers
+compositor_release_1_2,2026-12-22,e390c75,compositor,signoff,84.3,0,9.7,0,0,4969,clean clone and empty build: SIGNOFF PASS with --release (30 passed); record 22 of 22; 172.54 mW; idle 2.245 mW over the 2.21 mW bound; own checks 20 of 20; 2029 hold buffers; whole run 93 min
