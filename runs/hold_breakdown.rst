@@ -1,5 +1,5 @@
-Hold repair by cause in releases 1.0 and 1.1
-============================================
+Hold repair by cause in releases 1.0, 1.1 and 1.2
+=================================================
 
 Release 1.1 gated the clocks of the line banks, the return buffer, the idle pipe and the wide
 registers. The routed partition then held 4,136 hold buffers against 1,156 in release 1.0, and the
@@ -75,35 +75,37 @@ included. Power is the sum of the buffers' total power in sign-off's instance ta
 Results
 -------
 
-Each cell gives cells / area in um2 / repaired delay in ps / power in uW.
+Each cell gives cells / area in um2 / repaired delay in ps / power in uW. The release 1.2 column
+comes from the own check ``hold-breakdown`` of the release 1.2 run at commit e390c75 (record
+``release_1_2``), which wrote the reports kept in ``runs/release_1.2/``.
 
 Partition (``plane_decoder``):
 
-=====  ================================  ================================  ================
+=====  ================================  ================================  ================================
 Class  Release 1.0                       Release 1.1                       Release 1.2
-=====  ================================  ================================  ================
-1      551 / 42.06 / 9,316 / 7.34        312 / 24.23 / 5,488 / 9.54
-2      0 / 0 / 0 / 0                     2,771 / 213.79 / 47,500 / 14.55
-3      71 / 6.14 / 1,217 / 3.89          578 / 47.94 / 11,910 / 68.06
-4      529 / 46.87 / 7,713 / 35.10       440 / 44.26 / 7,279 / 36.43
-5      5 / 0.36 / 71 / 0.04              35 / 2.61 / 484 / 1.50
-all    1,156 / 95.44 / 18,315 / 46.38    4,136 / 332.83 / 72,662 / 130.07
-=====  ================================  ================================  ================
+=====  ================================  ================================  ================================
+1      551 / 42.06 / 9,316 / 7.34        312 / 24.23 / 5,488 / 9.54        30 / 1.75 / 509 / 0.53
+2      0 / 0 / 0 / 0                     2,771 / 213.79 / 47,500 / 14.55   21 / 1.22 / 365 / 0.03
+3      71 / 6.14 / 1,217 / 3.89          578 / 47.94 / 11,910 / 68.06      422 / 29.20 / 14,749 / 39.87
+4      529 / 46.87 / 7,713 / 35.10       440 / 44.26 / 7,279 / 36.43       232 / 20.06 / 6,918 / 7.39
+5      5 / 0.36 / 71 / 0.04              35 / 2.61 / 484 / 1.50            37 / 2.16 / 543 / 0.82
+all    1,156 / 95.44 / 18,315 / 46.38    4,136 / 332.83 / 72,662 / 130.07  742 / 54.39 / 23,083 / 48.64
+=====  ================================  ================================  ================================
 
 Top (``compositor``):
 
-=====  ================================  ================================  ================
+=====  ================================  ================================  ================================
 Class  Release 1.0                       Release 1.1                       Release 1.2
-=====  ================================  ================================  ================
-1      810 / 68.61 / 13,814 / 96.20      199 / 14.59 / 3,208 / 23.18
-2      1,455 / 123.24 / 25,131 / 2.39    1,680 / 137.23 / 28,616 / 30.04
-3      235 / 17.92 / 3,871 / 40.72       877 / 75.42 / 14,218 / 167.32
-4      1,714 / 146.30 / 24,472 / 292.96  1,312 / 118.97 / 20,024 / 247.93
-5      653 / 48.80 / 9,252 / 15.62       157 / 12.55 / 2,367 / 2.78
-all    4,867 / 404.87 / 76,539 / 447.88  4,225 / 358.77 / 68,432 / 471.26
-=====  ================================  ================================  ================
+=====  ================================  ================================  ================================
+1      810 / 68.61 / 13,814 / 96.20      199 / 14.59 / 3,208 / 23.18       35 / 2.06 / 588 / 2.22
+2      1,455 / 123.24 / 25,131 / 2.39    1,680 / 137.23 / 28,616 / 30.04   54 / 3.21 / 899 / 0.32
+3      235 / 17.92 / 3,871 / 40.72       877 / 75.42 / 14,218 / 167.32     343 / 29.80 / 14,414 / 98.68
+4      1,714 / 146.30 / 24,472 / 292.96  1,312 / 118.97 / 20,024 / 247.93  1,085 / 84.08 / 27,813 / 93.29
+5      653 / 48.80 / 9,252 / 15.62       157 / 12.55 / 2,367 / 2.78        512 / 31.13 / 7,889 / 4.72
+all    4,867 / 404.87 / 76,539 / 447.88  4,225 / 358.77 / 68,432 / 471.26  2,029 / 150.28 / 51,604 / 199.23
+=====  ================================  ================================  ================================
 
-Decided by precedence: partition 9 (1.0) and 61 (1.1), top 112 (1.0) and 65 (1.1). In the 1.1
+Decided by precedence: partition 9 (1.0), 61 (1.1) and 37 (1.2), top 112 (1.0), 65 (1.1) and 45 (1.2). In the 1.1
 partition 50 of the 61 are class 3: 24 of them also reach a bank gate's ``ENA`` pin and 26 also
 reach flop ``D`` pins.
 
@@ -124,13 +126,13 @@ of both releases lies on exactly one chain.
 ============  =====  ====================  ====================  ==================
 Level         Chain  Release 1.0           Release 1.1           Release 1.2
 ============  =====  ====================  ====================  ==================
-partition     0      1,813 flops / 0       1,814 flops / 887
-partition     1      1,813 flops / 0       1,815 flops / 848
-partition     2      1,813 flops / 0       1,814 flops / 651
-partition     3      1,814 flops / 0       1,815 flops / 1,033
-top           0-3    no top flops          no top flops
-top           4      6,967 flops / 1,166   6,972 flops / 2,267
-top           5      301 flops / 0         301 flops / 0
+partition     0      1,813 flops / 0       1,814 flops / 887     1,814 flops / 12
+partition     1      1,813 flops / 0       1,815 flops / 848     1,815 flops / 11
+partition     2      1,813 flops / 0       1,814 flops / 651     1,814 flops / 0
+partition     3      1,814 flops / 0       1,815 flops / 1,033   1,815 flops / 3
+top           0-3    no top flops          no top flops          no top flops
+top           4      6,967 flops / 1,166   6,972 flops / 2,267   6,972 flops / 87
+top           5      301 flops / 0         301 flops / 0         301 flops / 0
 ============  =====  ====================  ====================  ==================
 
 Each entry gives the flops and the links between groups. Top chains 0 to 3 pass through chain
@@ -154,6 +156,12 @@ The second cause is the macro hold of 50 ps. Since 1.1 balances the banks and re
 flops instead of clocking them early, class 3 grew from 71 to 578 buffers in the partition and
 from 235 to 877 at the top. Ordering the chains after the clock tree so that each group's flops
 stand together leaves class 3 and class 4 as they are.
+
+Release 1.2 orders the chains by gate group after the clock tree, so each group's flops form one
+run in each chain: 26 links between groups in the partition and 87 in top chain 4, the groups less
+one. Classes 1 and 2 fell from 3,083 to 51 buffers in the partition and from 1,879 to 89 at the
+top. The bank and register-file inputs (class 3) and the ports (class 4) are now the largest
+classes, as this record foresaw.
 
 What was not done
 -----------------
