@@ -57,3 +57,4 @@ compositor_record_1_2,2026-12-21,ab52dac,compositor,signoff,84.3,0,9.7,0,0,4969,
 ci_trial_f418b2d,2026-12-21,f418b2d,plane_decoder,ci,,,,,,,fresh clone and empty HOME: 20 passed 0 failed in 2021 s with CI_CORES=7 beside a sign-off run
 plane_decoder_release_1_2,2026-12-22,e390c75,plane_decoder,signoff,65.8,0,10.6,0,0,4818,clean clone and empty build: SIGNOFF PASS with --release (29 passed); record 21 of 21; 35.83 mW; idle 1.843 mW; 52.14% utilization; 742 hold buffers
 compositor_release_1_2,2026-12-22,e390c75,compositor,signoff,84.3,0,9.7,0,0,4969,clean clone and empty build: SIGNOFF PASS with --release (30 passed); record 22 of 22; 172.54 mW; idle 2.245 mW over the 2.21 mW bound; own checks 20 of 20; 2029 hold buffers; whole run 93 min
+ci_trial_a1cf9bd,2026-12-22,a1cf9bd,plane_decoder,ci,,,,,,,fresh clone and empty HOME on all 15 cores: 20 passed 0 failed in 695 s
