@@ -47,6 +47,12 @@ set scan_group_window 10
 
 set place_density 0.60
 
+# Spare cells
+# A 6 by 2 grid of clusters over the band, and one cluster each at the crossing reset and the APB
+# slave, where a late fix is most likely.
+set spare_grid {6 2}
+set spare_spots {apb0 u_crossing_reset. apb1 u_apb_slave.}
+
 # Clock trees
 # LVT is the flavour of every clock buffer.
 set clock_root_buffer BUFx16f_ASAP7_75t_L

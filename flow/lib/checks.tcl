@@ -12,7 +12,7 @@ proc check_stage_integrity {} {
   read_sdc $::sdc_file
   with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }
   read_constraints
-  set setup_text [string trim $setup_text]
+  set setup_text [drop_spare_pins [string trim $setup_text]]
   if {$setup_text ne ""} {
     puts "check: constraints incomplete:\n$setup_text"
     incr faults
@@ -66,4 +66,29 @@ proc check_stage_integrity {} {
 
   if {$faults} { error "check: $faults fault classes in [$block getName]" }
   puts "check: constraints complete, [llength $macros] macros legal, every supply pin connected"
+}
+
+# Drop spare cell pins from the constraint check's listing
+# Spare flops have their clock tied low until an ECO uses them, so they are unclocked by design.
+# A warning whose every pin is a spare's is dropped whole.
+proc drop_spare_pins {text} {
+  set groups {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s} $line] && [llength $groups]} {
+      lset groups end 1 [concat [lindex $groups end 1] [list $line]]
+    } else {
+      lappend groups [list $line {}]
+    }
+  }
+  set kept {}
+  set dropped 0
+  foreach group $groups {
+    lassign $group header lines
+    set others [lsearch -all -inline -not -regexp $lines "^\\s+$::spare_prefix"]
+    incr dropped [expr {[llength $lines] - [llength $others]}]
+    if {[llength $lines] && ![llength $others]} continue
+    lappend kept $header {*}$others
+  }
+  if {$dropped} { puts "check: $dropped spare cell pins left out of the constraint check" }
+  return [join $kept "\n"]
 }

@@ -1,5 +1,11 @@
 # Scan insertion by database edits
 
+# Tell whether an instance is a spare cell
+# Spare flops stay plain flops off the chains, even once an ECO gives them a clock.
+proc is_spare {inst} {
+  return [string match "$::spare_prefix*" [$inst getName]]
+}
+
 # Replace every rising-edge flop by its scan twin
 # DFFHQNxN becomes SDFHxN of the same flavour: both store the complement of D on QN, so the
 # function is kept, and the scan input inverts too. The twin has two more pins, which the
@@ -13,6 +19,7 @@ proc swap_scan_flops {scan_enable_port} {
   set kept {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[is_spare $inst]} continue
     if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
       set name [$inst getName]
       set nets {}
@@ -153,6 +160,7 @@ proc scan_flops_of_clock {clock} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
+    if {[is_spare $inst]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
   }
   return $flops
@@ -224,7 +232,7 @@ proc scan_flop_entries {clock} {
   set entries {}
   foreach cell [all_registers -clock $clock -cells -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[is_spare $inst] || ![string match SDFH* [[$inst getMaster] getName]]} continue
     set pin [lindex [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] 0]
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
     set box [$inst getBBox]

@@ -30,6 +30,10 @@ repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 
+# Add the spare cells
+# They are seeded before legalization, so that they are placed with every other cell.
+place_spare_cells {*}$spare_grid $spare_spots
+
 # Legalize and refine
 detailed_placement
 improve_placement

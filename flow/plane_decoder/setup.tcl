@@ -20,6 +20,11 @@ set scan_chains 4
 set tied_chain_inputs {}
 set place_density 0.60
 
+# Spare cells
+# A 4 by 4 grid of clusters over the rows, about 38 by 51 um apart.
+set spare_grid {4 4}
+set spare_spots {}
+
 # Clock tree
 # LVT is the flavour of every clock buffer.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
