@@ -297,6 +297,46 @@ path-split: views
 	grep -h 'FIGURE' $(SPLIT_REPORTS)/*.log
 .PHONY: path-split
 
+# Metal-only ECO of the top
+# The stage rewires spare cells of the routed top as the change description in eco/$(ECO) says and
+# routes only the nets that the change touches. It runs as three sessions: the patch on the base's
+# database, the route in a session from the patched DEF that holds every other net, and the stage's
+# database with the new wiring. The comparison with the base then fails on any cell that changed,
+# on any other net whose wiring changed, and on any change to the held layers, which are those of
+# the ECO's frozen check in sign-off. The router repeats its result exactly only at one thread
+# count, so the stage pins it.
+ECO ?= c13
+ECO_CHANGES := eco/$(ECO)/changes.txt
+ECO_DIR := $(BUILD)/compositor_eco
+ECO_THREADS := 4
+ECO_HELD_LAYERS := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
+
+$(eval $(call stamp_rule,$(ECO_DIR)/stamps/eco.sha,$(BUILD)/compositor/5_final.odb $(BUILD)/compositor/final.def $(ECO_CHANGES) flow/compositor/spare_eco.tcl scripts/eco_compare.py $(call stage_inputs,compositor)))
+$(ECO_DIR)/5_final.odb: private export BLOCK_DIR = $(ECO_DIR)
+$(ECO_DIR)/5_final.odb: private export NETLIST =
+$(ECO_DIR)/5_final.odb: private export SDC_FILE = $(SDC_compositor)
+$(ECO_DIR)/5_final.odb: private export ECO_BASE_DIR = $(BUILD)/compositor
+$(ECO_DIR)/5_final.odb: private export ECO_CHANGES := $(ECO_CHANGES)
+$(ECO_DIR)/5_final.odb: override private THREADS = $(ECO_THREADS)
+$(ECO_DIR)/5_final.odb: $(ECO_DIR)/stamps/eco.sha
+	for step in patch route finish; do \
+	  export ECO_STEP=$$step; \
+	  $(call layout,flow/compositor/spare_eco.tcl,$(ECO_DIR)/logs/eco_$$step.log); \
+	done
+	python3 -B scripts/eco_compare.py --base $(BUILD)/compositor/final.def --eco $(ECO_DIR)/final.def \
+	  --routed $(ECO_DIR)/eco_routed.def --touched $(ECO_DIR)/eco_touched_nets.txt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --held $(ECO_HELD_LAYERS) \
+	  --report $(ECO_DIR)/reports/eco_nets.rpt 2>&1 | tee $(ECO_DIR)/logs/eco_compare.log
+$(addprefix $(ECO_DIR)/final.,def v sdc spef): $(ECO_DIR)/5_final.odb ;
+
+eco-spares: $(ECO_DIR)/5_final.odb
+.PHONY: eco-spares
+
+MACRO_LEFS_compositor_eco := $(MACRO_LEFS_compositor)
+BLOCK_GDS_compositor_eco := $(BLOCK_GDS_compositor)
+BLACK_BOXES_compositor_eco := $(BLACK_BOXES_compositor)
+$(eval $(call gds_rules,compositor_eco))
+
 all: place-compositor
 .PHONY: all
 
