@@ -17,6 +17,7 @@ set targets [dict create plane_decoder {
   keepout_x 1.0 keepout_y 0.5 min_channel 10.0
   port_edge north top_layer M6 clock_layers {M5 M6}
   scan_chains 4 scan_in scan_in scan_out scan_out unscanned {*reset_sync*} chain_balance 1
+  spare_prefix spare_ spare_flops 16
 }]
 if {![dict exists $targets $block_name]} {
   puts "floorplan: no targets for $block_name"
@@ -270,14 +271,21 @@ verdict [expr {$high_count == 0}] "layer use" \
   "$high_count shapes above [dict get $target top_layer][expr {$high_count ? ", on [dict keys $high_shapes]" : ""}]"
 
 # Check that every flop is a scan flop
+# Reset synchronizers assert asynchronously, which no scan flop of the kit can, so they stay off the chains.
+# Spare flops stay off the chains too, because an ECO must be able to use one without restitching a chain.
 set flops [all_registers -cells -edge_triggered]
 set scan_flops {}
 set unscanned {}
 set exempt {}
+set spare_flops {}
 foreach cell $flops {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
     lappend scan_flops $inst
+    continue
+  }
+  if {[string match "[dict get $target spare_prefix]*" [$inst getName]]} {
+    lappend spare_flops $inst
     continue
   }
   set allowed 0
@@ -287,7 +295,24 @@ foreach cell $flops {
   if {$allowed} { lappend exempt [$inst getName] } else { lappend unscanned [$inst getName] }
 }
 verdict [expr {[llength $scan_flops] > 0 && [llength $unscanned] == 0}] "scan flops" \
-  "[llength $scan_flops] of [llength $flops] flops, [llength $exempt] reset synchronizer flops exempt[expr {[llength $unscanned] ? ", unscanned: [lrange $unscanned 0 9]" : ""}]"
+  "[llength $scan_flops] of [llength $flops] flops, [llength $exempt] reset synchronizer and [llength $spare_flops] spare flops exempt[expr {[llength $unscanned] ? ", plain flops without an exemption: [lrange $unscanned 0 9]" : ""}]"
+
+# Check that every spare flop has its clock pin tied
+# A spare flop takes no clock from the tree until an ECO uses it, so its clock net is driven by a
+# tie cell.
+set clocked {}
+foreach inst $spare_flops {
+  set tied 0
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} { set tied 1 }
+    }
+  }
+  if {!$tied} { lappend clocked [$inst getName] }
+}
+verdict [expr {[llength $spare_flops] == [dict get $target spare_flops] && [llength $clocked] == 0}] "spare flops" \
+  "[llength $spare_flops] flops named [dict get $target spare_prefix]*, [dict get $target spare_flops] expected, [expr {[llength $spare_flops] - [llength $clocked]}] with the clock pin tied[expr {[llength $clocked] ? ", clocked: [lrange $clocked 0 9]" : ""}]"
 
 # Find the next chain members from one net
 # Buffers and inverters that repair put on a chain net are followed. A flop output also feeds

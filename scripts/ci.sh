@@ -176,9 +176,23 @@ swap_scan_flops() {
     }' "$def"
 }
 
+# Drop the spare prefix from the first spare flop, which leaves a plain flop off the chains
+plain_flop() {
+  local def=$1
+  local name
+  name=$(awk '/^COMPONENTS /{inside = 1} inside && $1 == "-" && $2 ~ /^spare_.*_dff$/ {print $2; exit}' "$def")
+  if [ -z "$name" ]; then
+    echo "floorplan fault: no spare flop in $def" >&2
+    return 1
+  fi
+  echo "floorplan fault: $name becomes ${name#spare_}" >&2
+  sed -E "s/([ (])$name( )/\1${name#spare_}\2/g" "$def"
+}
+
 # Expect the floorplan check to fail on a damaged copy of the DEF
 # The first copy mirrors the first bank, so that its pins turn away from their channel; the
-# second moves rst_n to the south edge; the third interleaves two gate groups in the chains. A
+# second moves rst_n to the south edge; the third interleaves two gate groups in the chains; the
+# fourth renames a spare flop, so that a plain flop without the spare prefix is left unscanned. A
 # copy shows nothing when the undamaged DEF already fails with its message, so that counts as a
 # failure too.
 floorplan_faults() {
@@ -200,8 +214,10 @@ floorplan_faults() {
   if [ -s "$folder/chains.txt" ]; then
     swap_scan_flops "$def" "$folder/chains.txt" > "$folder/scan_swapped.def" || rm -f "$folder/scan_swapped.def"
   fi
+  plain_flop "$def" > "$folder/flop_unscanned.def" || rm -f "$folder/flop_unscanned.def"
 
-  for fault in "bank_turned:FAIL bank channel" "port_south:FAIL port edge" "scan_swapped:FAIL scan groups"; do
+  for fault in "bank_turned:FAIL bank channel" "port_south:FAIL port edge" "scan_swapped:FAIL scan groups" \
+    "flop_unscanned:FAIL scan flops"; do
     local name=${fault%%:*} expected=${fault#*:}
     if [ ! -s "$folder/$name.def" ]; then
       echo "floorplan fault $name: no damaged copy was made"
@@ -228,7 +244,7 @@ floorplan_faults() {
       result=1
     fi
   done
-  if [ "$result" -eq 0 ]; then echo "floorplan fault: all three damaged copies rejected"; fi
+  if [ "$result" -eq 0 ]; then echo "floorplan fault: all four damaged copies rejected"; fi
   return $result
 }
 

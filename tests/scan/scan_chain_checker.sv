@@ -87,13 +87,13 @@ module scan_chain_checker #(
     end
     $display("FIGURE scan_chain_flops %0d expected %0d", total, scan_flops);
     if (failures == 0 && total != scan_flops) begin
-      $display("scan: FAIL: the chains hold %0d flops and the netlist has %0d scan flops", total, scan_flops);
+      $display("scan: FAIL: the chains hold %0d flops and the netlist has %0d flops that must be on a chain", total, scan_flops);
       failures++;
     end
     if (failures != 0) begin
       $error("scan: FAIL: %0d of %0d chains", failures, CHAINS);
     end else begin
-      $display("scan: PASS: %0d chains hold all %0d scan flops", CHAINS, scan_flops);
+      $display("scan: PASS: %0d chains hold all %0d flops that must be on a chain", CHAINS, scan_flops);
     end
     $finish;
   endtask
