@@ -134,7 +134,8 @@ $(CELL_MODELS)/cells.f:
 # Scan shift through every chain of a netlist set: folder holding sources.f, bench top, scan flop count, log
 scan_sim = $(POPPY) sim -f $(1)/sources.f -nospecify --timescale 1ns/1ps --top $(2) --seed 1 \
 	--threads $(OWN_THREADS) +scan_flops=$(3) 2>&1 | tee $(4)
-scan_flops = $$(grep -c -E '^\s*SDFH' $(1))
+# Flops of a netlist that must be on a chain: every flop but the spare flops and the reset synchronizers
+scan_flops = $$(awk -f tests/scan/chain_flops.awk $(1))
 
 # Write the source list of a scan run: folder, netlists, bench
 define scan_sources
@@ -449,12 +450,16 @@ negative-latency:
 	printf '%s\n' $(addprefix $(NEGATIVE)/latency/,$(LATENCY_RTL)) $(LATENCY_MODELS) $(LATENCY_BENCH) > $(NEGATIVE)/latency/sources.f
 	$(call expect_failure,$(call latency_sim,$(NEGATIVE)/latency,$(NEGATIVE)/latency/sim.log) && grep -q 'latency: PASS' $(NEGATIVE)/latency/sim.log,$(NEGATIVE)/latency/run.log,'latency: FAIL')
 
-# Tie the scan input of the partition's first scan flop low
+# Tie the scan input of the partition's first scan flop low, then add a plain flop without the spare prefix
 negative-scan-shift: $(CELL_MODELS)/cells.f
-	mkdir -p $(NEGATIVE)/scan
+	mkdir -p $(NEGATIVE)/scan $(NEGATIVE)/scan_plain
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(FINAL_V_plane_decoder) > $(NEGATIVE)/scan/final.v
 	$(call scan_sources,$(NEGATIVE)/scan,$(NEGATIVE)/scan/final.v,tests/scan/plane_decoder_scan_tb.sv)
 	$(call expect_failure,$(call scan_sim,$(NEGATIVE)/scan,plane_decoder_scan_tb,$(call scan_flops,$(NEGATIVE)/scan/final.v),$(NEGATIVE)/scan/sim.log) && grep -q 'scan: PASS' $(NEGATIVE)/scan/sim.log,$(NEGATIVE)/scan/run.log,'scan: FAIL')
+	sed -e 's/^endmodule/ DFFHQNx1_ASAP7_75t_L plain_flop (.CLK(clk),\n    .D(scan_en),\n    .QN(plain_flop_qn));\nendmodule/' \
+	  $(FINAL_V_plane_decoder) > $(NEGATIVE)/scan_plain/final.v
+	$(call scan_sources,$(NEGATIVE)/scan_plain,$(NEGATIVE)/scan_plain/final.v,tests/scan/plane_decoder_scan_tb.sv)
+	$(call expect_failure,$(call scan_sim,$(NEGATIVE)/scan_plain,plane_decoder_scan_tb,$(call scan_flops,$(NEGATIVE)/scan_plain/final.v),$(NEGATIVE)/scan_plain/sim.log) && grep -q 'scan: PASS' $(NEGATIVE)/scan_plain/sim.log,$(NEGATIVE)/scan_plain/run.log,'the netlist has [0-9]* flops that must be on a chain')
 
 # Break the partition's first SI connection, give a hold buffer a master without LEF, then add a hold
 # buffer that drives nothing
@@ -469,7 +474,7 @@ negative-hold-breakdown: hold-breakdown-delays
 	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unloaded.v,$(ROUTED)/compositor/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unloaded.log,'hold buffer hold999999 fits no class')
 
 # Let a partition flop and the flop after it exchange their SI nets, so that the first flop shifts
-# from its own output and the chain passes it by
+# from its own output and the chain passes it by, then add a plain flop without the spare prefix
 negative-scan-chain-order:
 	mkdir -p $(NEGATIVE)/scan_chain_order
 	awk 'function net(line) { line = substr(line, index(line, ".SI(") + 4); return substr(line, 1, index(line, ")") - 1) } \
@@ -487,6 +492,9 @@ negative-scan-chain-order:
 	  END { if (changed != 2) { print "negative: " changed + 0 " SI connections changed, not 2" > "/dev/stderr"; exit 1 } }' \
 	  $(FINAL_V_plane_decoder) $(FINAL_V_plane_decoder) > $(NEGATIVE)/scan_chain_order/final.v
 	$(call expect_failure,$(call scan_chain_order,$(NEGATIVE)/scan_chain_order/final.v,$(FINAL_V_compositor),$(NEGATIVE)/scan_chain_order),$(NEGATIVE)/scan_chain_order/run.log,'plane_decoder: 1 of [0-9]* scan flops on no chain')
+	sed -e 's/^endmodule/ DFFHQNx1_ASAP7_75t_L plain_flop (.CLK(clk),\n    .D(scan_en),\n    .QN(plain_flop_qn));\nendmodule/' \
+	  $(FINAL_V_plane_decoder) > $(NEGATIVE)/scan_chain_order/plain.v
+	$(call expect_failure,$(call scan_chain_order,$(NEGATIVE)/scan_chain_order/plain.v,$(FINAL_V_compositor),$(NEGATIVE)/scan_chain_order),$(NEGATIVE)/scan_chain_order/plain.log,'plane_decoder: 1 plain flops off the chains without an exemption. first plain_flop')
 
 # Copy the RTL and apply a patch: folder, patch
 define patched_rtl
