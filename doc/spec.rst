@@ -546,6 +546,140 @@ Layers
      - same
 
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a late fix can be made in
+metal alone. Every cluster holds the same ten cells. Together they can build
+what a small fix in control logic needs: an inversion, a two-input gate, an
+AND-OR or OR-AND term, a 2:1 mux, a buffer for a longer wire and one register
+stage. The kit has no mux cell, so a mux is made from the AO22 and one of the
+inverters, which drives the select's complement into the second AND term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Signal pins
+     - Area (um2)
+   * - ``inv0``, ``inv1``
+     - INVx1_ASAP7_75t_R
+     - 2
+     - 0.0437 each
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - 3
+     - 0.0875
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     - 3
+     - 0.0875
+   * - ``ao21``
+     - AO21x1_ASAP7_75t_R
+     - 4
+     - 0.0875
+   * - ``oa21``
+     - OA21x2_ASAP7_75t_R
+     - 4
+     - 0.1021
+   * - ``ao22``
+     - AO22x1_ASAP7_75t_R
+     - 5
+     - 0.1312
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - 0.0729
+   * - ``dff``
+     - DFFHQNx1_ASAP7_75t_L
+     - 3
+     - 0.2916
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - 0.0437
+
+A cluster takes 0.991 um2 (73 sites). The flop is LVT like every register of
+the design, and the other cells are RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area (um2)
+   * - Partition
+     - 16
+     - 160
+     - 15.86
+   * - Top
+     - 14
+     - 140
+     - 13.88
+
+In the partition the clusters stand on a 4 by 4 grid over the rows, about
+38 um apart across and 51 um apart up the block. At the top, 12 clusters
+stand on a 6 by 2 grid over the band above the partitions. Two more stand at the centre of the crossing
+reset's cells (``apb0``) and of the APB slave's cells (``apb1``), because a late
+fix is most likely in the APB and crossing logic. Each cluster is seeded as one
+run of cells in the free row piece nearest its grid point, clear of macros and
+hard blockages, before legalization. Legalization then places it with the other
+cells, so a cluster spreads over a few neighbouring rows.
+
+Every input of a cluster, the flop's clock and data included, is tied to the
+cluster's own TIELOx1, and every output is left open. A tie net therefore has
+19 input pins. The cells never switch, so they draw leakage only. Placement
+repair, resizing and buffering must leave the spares alone, so the spares and
+their tie nets are marked dont_touch. The flop is the exception, because the
+clock tree builder stops on a dont_touch flop. It drives nothing, so repair has
+no reason to change it.
+
+Names follow one pattern, so that an ECO script and sign-off's frozen check
+can find every spare by the prefix ``spare_``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+     - Example
+   * - Cell
+     - ``spare_<cluster>_<kind>``
+     - ``spare_r2c1_ao22``
+   * - Tie cell
+     - ``spare_<cluster>_tie``
+     - ``spare_apb0_tie``
+   * - Tie net
+     - ``spare_<cluster>_tie_lo``
+     - ``spare_r0c3_tie_lo``
+
+A grid cluster is named ``r<row>c<column>``, counted from the south-west
+corner. The partition has ``r0c0`` to ``r3c3``, and the top has ``r0c0`` to
+``r1c5`` plus ``apb0`` and ``apb1``.
+
+The AO22 has five pins, so it gets one site of padding on each side, as every
+such cell does. The other spares have fewer pins, and the spare flop is not a
+scan flop, so they get none.
+
+The spare flops are plain flops and stay off the scan chains, with their clock
+pin tied low. A flop that an ECO uses then needs no change to a chain, to the
+chain order of the hand-off or to the clock tree's balance before the ECO, and
+an unused one adds no load to the tree. The project's floorplan, scan shift and
+chain order checks exempt flops named ``spare_`` for this reason, and still
+fail on any other flop that is left off a chain. Note that a spare flop that an
+ECO brings into use is not scanned, so the test program cannot reach it.
+
+To use spares in an ECO, you reconnect their pins on the routed base and move,
+add or remove no cell. Move each input that the fix needs from the tie net to
+its design net, and connect the output. Inputs that the fix does not need stay
+on the tie net. A used flop's clock pin moves from the tie net to a leaf
+clock net, which adds a sink to the clock tree. Only the nets whose pins
+change are routed again, and every other net keeps the wires of the base. The
+hand-off's spare cell list gives each spare's instance, cell, place and
+orientation, and whether the ECO uses it.
+
 Sizes and margins
 -----------------
 
@@ -1245,8 +1379,9 @@ eight places in the ``pclk`` period.
 Test
 ----
 
-Every flip-flop is scanned except the reset synchronizers. The chains are
-separate per clock and have no lockup latches. The RTL carries the scan ports.
+Every flip-flop is scanned except the reset synchronizers and the spare flops
+(see Spare cells). The chains are separate per clock and have no lockup
+latches. The RTL carries the scan ports.
 In the partition ``scan_in`` is unused and ``scan_out`` is tied to 0. The top
 passes chains 0 to 3 through the four partitions' scan ports in series and ties
 ``scan_out[5:4]`` to 0. The flow replaces the flops with scan flops after the
