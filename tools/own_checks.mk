@@ -204,7 +204,7 @@ OWN_CHECKS := clock-trunks-plane_decoder clock-trunks-compositor reserved-m7 han
 	flat-timing-func-ss flat-timing-func-ff flat-timing-shift-ss flat-timing-shift-ff \
 	slvt-share-plane_decoder slvt-share-compositor channel-width view-timing latency \
 	scan-shift-plane_decoder scan-shift-compositor assertions bench-second-simulator frame-count-wrap \
-	hold-breakdown scan-chain-order
+	hold-breakdown scan-chain-order eco-functional-equivalence
 
 define block_check_rules
 clock-trunks-$(1):
@@ -383,7 +383,7 @@ own-checks:
 # message. A crash or a missing file does not count as seen failing.
 NEGATIVE := $(OWN)/negative
 OWN_NEGATIVES := clock-trunks reserved-m7 handoff-sdc flat-timing slvt-share channel-width view-timing latency \
-	scan-shift assertions frame-count-wrap hold-breakdown scan-chain-order
+	scan-shift assertions frame-count-wrap hold-breakdown scan-chain-order eco-functional-equivalence
 
 # Expect a failure with a message: command, log, message
 expect_failure = if ( $(1) ) > $(2) 2>&1; then echo "negative: the check passed on a damaged input"; exit 1; fi; \
