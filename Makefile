@@ -337,11 +337,76 @@ BLOCK_GDS_compositor_eco := $(BLOCK_GDS_compositor)
 BLACK_BOXES_compositor_eco := $(BLACK_BOXES_compositor)
 $(eval $(call gds_rules,compositor_eco))
 
+# Engineering change copies
+# The frozen sources stay as they are. The patches of a change under eco/$(ECO) apply in name order to
+# a copy of rtl, tb and model in $(BUILD)/eco/$(ECO)/src, which is made again whenever a patch or a
+# source changes. A patch must apply exactly, so one that no longer fits its base stops the copy.
+ECO ?= c13
+ECO_SRC := $(BUILD)/eco/$(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPY_TREES := rtl tb model
+ECO_COPY_FILES := $(shell find $(ECO_COPY_TREES) -type f | sort)
+
+$(eval $(call stamp_rule,$(BUILD)/eco/$(ECO)/stamps/src.sha,$(ECO_PATCHES) $(ECO_COPY_FILES)))
+$(BUILD)/eco/$(ECO)/stamps/src.done: $(BUILD)/eco/$(ECO)/stamps/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY_TREES) $(ECO_SRC)/
+	for change in $(ECO_PATCHES); do \
+	  echo "eco copy: applying $$change"; \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$change; \
+	done
+	touch $@
+$(addprefix $(ECO_SRC)/,$(ECO_COPY_FILES)): $(BUILD)/eco/$(ECO)/stamps/src.done ;
+
+eco-copy: $(BUILD)/eco/$(ECO)/stamps/src.done
+.PHONY: eco-copy
+
+# Check that the change's design description is the base's with every source taken from the copy
+eco-design: $(BUILD)/eco/$(ECO)/stamps/src.done
+	python3 -B -c 'import json, os, sys; \
+	  base = json.load(open("designs/compositor.json")); change = json.load(open("designs/compositor_eco.json")); \
+	  moved = lambda path: "build/eco/$(ECO)/src/" + path; \
+	  want = dict(base, files=[moved(name) for name in base["files"]], model=moved(base["model"]), \
+	    bench=dict(base["bench"], files=[moved(name) for name in base["bench"]["files"]])); \
+	  missing = [name for name in change["files"] + change["bench"]["files"] \
+	    if not os.path.isfile(name.replace("build/eco/$(ECO)/src", "$(ECO_SRC)", 1))]; \
+	  sys.exit("eco design: designs/compositor_eco.json is not the base description moved into the copy" if change != want \
+	    else "eco design: not in the copy: " + " ".join(missing) if missing else None)'
+	@echo "eco design: designs/compositor_eco.json names the base's sources in the copy of $(ECO)"
+.PHONY: eco-design
+
+# Synthesize the patched top, and the frozen top beside it for the equivalence check
+# The patched list is the base's with the copy's paths. As for the count of cells per unit, the partition's
+# timing view is read as it stands and is no prerequisite, so that a check of the change never starts a
+# layout run.
+ECO_SYNTH := $(BUILD)/eco/$(ECO)/synth
+RTL_compositor_eco = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_compositor))
+
+# Folder, sources, stamp
+define eco_synth_rules
+$(1)/compositor.f: FORCE
+	mkdir -p $$(dir $$@)
+	printf '%s\n' $(2) > $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$$(eval $$(call stamp_rule,$(3),$(1)/compositor.f $(2) $$(SDC_compositor) $$(filter-out $$(VIEWS)/%,$$(LIBS_compositor)) tools/synth.tcl))
+$(1)/compositor.v: $(3)
+	test -f $$(VIEWS)/plane_decoder_ss.lib || { echo "eco synthesis: $$(VIEWS)/plane_decoder_ss.lib is missing"; exit 1; }
+	$$(call synthesize,compositor,$$@,$$(SDC_compositor),$(1)/compositor.f,$$(LIBS_compositor),$(1))
+endef
+$(eval $(call eco_synth_rules,$(ECO_SYNTH),$(RTL_compositor_eco),$(BUILD)/eco/$(ECO)/stamps/synth.sha))
+$(eval $(call eco_synth_rules,$(BUILD)/eco/$(ECO)/synth_frozen,$(RTL_compositor),$(BUILD)/eco/$(ECO)/stamps/synth_frozen.sha))
+
+eco-synth: $(ECO_SYNTH)/compositor.v
+.PHONY: eco-synth
+
 all: place-compositor
 .PHONY: all
 
 include tools/checks.mk
 include tools/own_checks.mk
+include tools/eco.mk
 include tests/mutants/proofs.mk
 
 # Continuous integration
