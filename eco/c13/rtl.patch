@@ -1,4 +1,4 @@
-Fix of review row C13: complete in test mode a crossing reset request that one clock alone sampled, with the APB side's access reset and the FIFO occupancy as new crossing ports.
+Fix of review row C13: complete in test mode a crossing reset request that one clock alone sampled, with the APB side's access reset as a new crossing port.
 --- a/rtl/compositor/compositor.sv
 +++ b/rtl/compositor/compositor.sv
 @@ -116,7 +116,7 @@
@@ -10,18 +10,16 @@ Fix of review row C13: complete in test mode a crossing reset request that one c
    logic              pclk_write_clear;
    logic              pclk_core_ready;
    logic              request_write;
-@@ -489,8 +489,9 @@
-     .presetn          (presetn),
+@@ -490,7 +490,7 @@
      .test_mode        (test_mode),
      .core_early_rst_n (core_early_rst_n),
-+    .fifo_not_empty   (request_not_empty),
      .clk_side_rst_n   (clk_side_rst_n),
 -    .pclk_in_reset    (pclk_in_reset),
 +    .pclk_cross_reset (pclk_cross_reset),
      .pclk_write_clear (pclk_write_clear),
      .pclk_core_ready  (pclk_core_ready)
    );
-@@ -553,7 +554,7 @@
+@@ -553,7 +553,7 @@
      .apb_pready     (apb_pready),
      .apb_pslverr    (apb_pslverr),
      .apb_irq        (apb_irq),
@@ -32,13 +30,7 @@ Fix of review row C13: complete in test mode a crossing reset request that one c
      .request_data   (request_write_data),
 --- a/rtl/compositor/crossing_reset.sv
 +++ b/rtl/compositor/crossing_reset.sv
-@@ -7,12 +7,13 @@
-   input  logic presetn,
-   input  logic test_mode,
-   input  logic core_early_rst_n,
-+  input  logic fifo_not_empty,
- 
-   // Core clock side
+@@ -12,7 +12,7 @@
    output logic clk_side_rst_n,
  
    // APB clock side
@@ -47,7 +39,7 @@ Fix of review row C13: complete in test mode a crossing reset request that one c
    output logic pclk_write_clear,
    output logic pclk_core_ready
  );
-@@ -29,6 +30,10 @@
+@@ -29,6 +29,10 @@
    logic pclk_cleared;
    logic clk_ready;
    logic clk_ready_sync;
@@ -58,7 +50,7 @@ Fix of review row C13: complete in test mode a crossing reset request that one c
  
    // Request a crossing reset while either reset pin is asserted
    assign request_async_n = rst_n & presetn;
-@@ -68,10 +73,18 @@
+@@ -68,10 +72,18 @@
      .q   (clk_ready_sync)
    );
  
@@ -78,23 +70,7 @@ Fix of review row C13: complete in test mode a crossing reset request that one c
        clk_in_reset_next = 1'b1;
      end else if (pclk_seen && !pclk_phase_sync) begin
        clk_in_reset_next = 1'b0;
-@@ -85,8 +98,14 @@
-     clk_ready <= core_early_rst_n && !clk_in_reset_next;
-   end
- 
-+  // Keep the sighting in test mode until a request reaches the FIFO
-+  // A request that clk alone samples while the APB side still holds its clear brings no new phase, since the APB
-+  // side cannot tell it from its wait for the ready flag. Until a request reaches the FIFO both pointers stay at
-+  // zero, so leaving on the old sighting replays nothing.
-   always_ff @(posedge clk) begin
--    if (!clk_request_n) begin
-+    if (test_mode) begin
-+      pclk_seen <= (clk_in_reset && pclk_phase_sync) || (pclk_seen && !fifo_not_empty);
-+    end else if (!clk_request_n) begin
-       pclk_seen <= 1'b0;
-     end else if (clk_in_reset && pclk_phase_sync) begin
-       pclk_seen <= 1'b1;
-@@ -99,17 +118,18 @@
+@@ -99,17 +111,18 @@
  
    // Clear the write pointer only once the core side is seen in reset, then leave first
    always_ff @(posedge pclk) begin
@@ -116,7 +92,7 @@ Fix of review row C13: complete in test mode a crossing reset request that one c
        pclk_cleared <= 1'b1;
      end
    end
-@@ -118,6 +138,12 @@
+@@ -118,6 +131,12 @@
  
    // Drop the ready flag on the synchronized request itself, one cycle before the reset phase starts.
    // The core side's flag falls two cycles late, so a write let through then would be cleared from the FIFO unread.
