@@ -1340,8 +1340,9 @@ synchronizer releases.
 Crossing reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Either reset pin resets both sides of the crossing, and the two sides leave
-reset in a fixed order, however short the reset pulse.
+In functional mode either reset pin resets both sides of the crossing, and the
+two sides leave reset in a fixed order, however short the reset pulse. Test
+mode follows under Test mode below.
 
 1. The crossing reset request is ``!presetn`` or ``!rst_n``. It is synchronized
    into each domain by a reset synchronizer followed by one pipeline flop.
@@ -1374,6 +1375,75 @@ one ``clk`` cycle and 3 ns included, a write in the first ``pclk`` cycles
 therefore either completes with ``apb_pslverr`` and no effect or completes with
 OKAY and takes effect. The ``core_reset`` bench run applies such pulses at
 eight places in the ``pclk`` period.
+
+
+Test mode
+~~~~~~~~~
+
+In test mode the reset pins bypass their synchronizers, so a short pulse
+reaches the crossing's request flops directly and can fall between the edges
+of one clock. A pulse that either clock samples takes both sides of the
+crossing through reset, because the side that missed it follows the other.
+The core side enters reset when it sees the APB side in its reset phase while
+it is itself out of reset. The APB side starts its phase when it sees the
+core-ready flag low while it is idle and holds no clear. A pulse that neither
+clock samples leaves the crossing as it was. The core registers take ``rst_n``
+at ``clk`` edges, so only a pulse that a ``clk`` edge samples resets them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse sampled by
+     - Core registers
+     - Crossing
+     - Core access begun after the pulse
+   * - ``clk`` and ``pclk``
+     - reset to their defaults
+     - both sides through reset
+     - ``apb_pslverr`` and no effect until the crossing is out of reset, then OKAY
+   * - ``clk`` alone
+     - reset to their defaults
+     - the core side enters reset, and the APB side follows when it sees the core-ready flag low
+     - ``apb_pslverr`` and no effect until the crossing is out of reset, then OKAY
+   * - ``pclk`` alone
+     - unchanged
+     - the APB side enters its phase, and the core side follows when it sees that phase
+     - ``apb_pslverr`` and no effect until the crossing is out of reset, then OKAY
+   * - neither
+     - unchanged
+     - unchanged
+     - OKAY, and the access takes effect
+
+After its reset phase the APB side keeps its write pointer cleared, and its own
+core-ready flag low, until it sees the core side's core-ready flag high. The
+core side leaves reset only after a fresh phase of the APB side, so the write
+pointer never survives a reset that the core side took. A core access that is
+still waiting for its response when the APB side sees the core-ready flag low
+in test mode completes with ``apb_pslverr``, as one cut off by a crossing reset
+does, because the core side resets the returned tag at about the same time
+and the reset value can match the tag that was sent. In the ``core_reset``
+bench run the crossing leaves reset 7 to 9 ``pclk`` cycles after such a pulse.
+
+``presetn`` is part of the crossing's reset request as well, so a short
+``presetn`` pulse in test mode moves the crossing in the same way. It resets
+the APB-side registers only if a ``pclk`` edge samples it, and it never resets
+the core registers.
+
+In test mode the handshake needs the ``clk`` period to be at most the ``pclk``
+period, and reset pulses at least 200 ns apart, counted from one pulse's
+release to the next pulse's start. The longest handshake measured was 150 ns,
+at equal periods of 10 ns. A second pulse that ``clk`` samples within a
+handshake can leave the crossing in reset until a reset that both clocks see.
+You change ``test_mode`` only while ``rst_n`` or ``presetn`` is held low, for
+at least 20 ns before and after the change. Both sides of the crossing are
+then in reset in either mode, and they leave reset by the handshake of the
+mode that holds at the release.
+
+With ``test_mode`` at 0 the crossing behaves exactly as in release 1.2. Every
+register's next state is the same function of its inputs, which the project's
+functional equivalence check proves on the two synthesized tops with
+``scan_en`` and ``test_mode`` held at 0. This behaviour is new in release 1.3,
+where the top's layout takes it as a metal-only change on spare cells.
 
 
 Test
