@@ -7,10 +7,10 @@ set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # Hold the design in shift
-# Shift is timed with scan_en and test_mode high, so the chains are selected, the clock gates are open and the
-# resets come straight from the pins. The tester holds both reset pins inactive while the chains shift, so they
-# are constant here and their paths are timed in the functional mode alone.
-set_case_analysis 1 [get_ports scan_en]
+# Shift is timed with test_mode high, so the resets come straight from the pins. The tester holds both reset
+# pins inactive while the chains shift, so they are constant here and their paths are timed in the functional
+# mode alone. scan_en is left free, so that its fall ahead of the capture edge and its rise after it are timed
+# to every scan flip-flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {rst_n presetn}]
 
@@ -52,9 +52,22 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# Budget the scan enable
+# scan_en reaches flip-flops and clock gates of both clocks, so it is budgeted against each. A path to the
+# other clock's registers falls under the 909 ps bound below, together with the launching clock's mean
+# arrival and the setup time, so the budget is kept to 10 ps and the rest is left to the longest flat path.
+# Hold is checked at each clock's registers against that clock's budget.
+set scan_enable_max 10
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max $scan_enable_max $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+set_input_delay {*}$apb_outside -max $scan_enable_max -add_delay $scan_enable
+set_input_delay {*}$apb_outside -min 0 -add_delay $scan_enable
+
 # Bound the APB crossing
 # clk and pclk stay asynchronous in shift. Functional paths between them keep the one-period bound of the
-# functional mode and drop their hold check. The chains never cross, because each chain holds one clock.
+# functional mode and drop their hold check, and so do scan_en paths from one clock's budget to the other
+# clock's registers. The chains never cross, because each chain holds one clock.
 set_max_delay -ignore_clock_latency 909 -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

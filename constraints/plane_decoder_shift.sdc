@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Hold the design in shift
-# Shift is timed with scan_en and test_mode high, so the chains are selected and the clock gates are open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift is timed with test_mode high. scan_en is left free, so that its fall ahead of the capture edge and its
+# rise after it are timed to every scan flip-flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 
 # Set drivers and loads
@@ -31,7 +31,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Budget every port at the tester's rate
-set boundary_inputs [get_ports {rst_n cfg_valid cfg_addr* cfg_data* frame_start req_credit feed_valid feed_data* feed_last pix_credit scan_in*}]
+# scan_en is budgeted like the other inputs, because the partition sees clk alone. The bound between the
+# top's two clocks is applied at the top, to the partition's scan_en arcs.
+set boundary_inputs [get_ports {rst_n cfg_valid cfg_addr* cfg_data* frame_start req_credit feed_valid feed_data* feed_last pix_credit scan_in* scan_en}]
 set boundary_outputs [get_ports {req_valid req_addr* req_len* feed_credit pix_valid pix_data* pix_eol stat_busy stat_error* scan_out*}]
 set_input_delay {*}$outside -max 4500 $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs

@@ -93,14 +93,16 @@ source flow/compositor/pdn.tcl
 # Place the ports
 # AXI and the core reset take the middle of the north edge over the return buffer, with the clock
 # at its centre. The pixel stream leaves on the east edge and APB, pclk and test enter on the west,
-# both within the band above the partitions.
+# both within the band above the partitions. scan_en enters beside the clock, so that its tree
+# reaches the four partitions and both edges of the band in about half the die's width.
 place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$width / 2 - 4}] $height] -force_to_die_boundary
 set band_bottom [expr {ceil($partition_height) + 2}]
 set band_top [expr {floor($height) - 2}]
 set_io_pin_constraint -pin_names [get_ports {m_axi_* rst_n}] \
   -region top:[expr {$width / 2 - 110}]-[expr {$width / 2 + 110}]
 set_io_pin_constraint -pin_names [get_ports {pix_*}] -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn scan_* test_mode}] -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn scan_in* scan_out* test_mode}] -region left:$band_bottom-$band_top
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 save_stage [file join $block_dir 1_1_outline.odb]

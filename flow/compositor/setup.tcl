@@ -36,6 +36,12 @@ set tied_chain_inputs [list \
   clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]} \
   pclk {scan_in[5]}]
 
+# Budget the scan enable against both clocks
+# Against the other clock's registers the 909 ps bound between the clocks applies, which the pclk
+# insertion and the partitions' own scan_en trees nearly fill. Repair works to 50 ps, 40 ps more
+# than the shift mode's budget, which keeps the flat margin once hold repair has padded the tree.
+set scan_enable_delays {clk 50 pclk 50}
+
 # Keep chains off synchronizer first stages
 set sync_first_stages {*_sync.stage*}
 

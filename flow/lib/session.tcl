@@ -3,6 +3,8 @@
 # Read the constraints with the scan enable and chain inputs free
 # The functional constraints hold scan_en at 0, which hides its buffer tree's slew from repair.
 # Layout sessions lift that case, so that repair sees the tree and shift paths get hold repair.
+# scan_en then takes the level's budget against each clock that it reaches, so that setup repair
+# builds its tree for the shift mode's bound rather than for slew alone.
 # Chain inputs that the functional constraints tie get the shift mode's delay of 0 from the mean
 # arrival of their clock, so that their ports get buffers and their hold is repaired. Inputs with a
 # hold margin of their own get a minimum delay that much below 0.
@@ -10,6 +12,10 @@ proc read_constraints {} {
   read_sdc $::sdc_file
   set enable [get_ports -quiet scan_en]
   if {[llength $enable]} { unset_case_analysis $enable }
+  foreach {clock delay} $::scan_enable_delays {
+    set_input_delay {*}[at_mean_arrival $clock] -max $delay -add_delay $enable
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $enable
+  }
   foreach {clock names} $::tied_chain_inputs {
     set inputs [get_ports $names]
     unset_case_analysis $inputs

@@ -65,11 +65,13 @@ tapcell -distance 25 -halo_width_x 1.08 -halo_width_y 0.54 \
 source flow/plane_decoder/pdn.tcl
 
 # Place the ports on the north edge
-# The clock enters at the middle of the edge. Configuration, requests, status and test take the
+# The clock enters at the middle of the edge, and scan_en beside it, so that the scan enable tree
+# reaches both sides of the block from its middle. Configuration, requests, status and test take the
 # west third, the 128-bit feed the middle third above the unpacker, and the pixel port the east third.
 place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$width / 2 - 4}] $height] -force_to_die_boundary
 set third [expr {$width / 3}]
-set west_ports [get_ports {rst_n scan_en test_mode scan_in* scan_out* cfg_* frame_start req_* stat_*}]
+set west_ports [get_ports {rst_n test_mode scan_in* scan_out* cfg_* frame_start req_* stat_*}]
 set middle_ports [get_ports {feed_*}]
 set east_ports [get_ports {pix_*}]
 set_io_pin_constraint -pin_names $west_ports -region top:2-[expr {$third - 1}]

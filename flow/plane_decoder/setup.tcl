@@ -18,6 +18,12 @@ set clock_trunk_layers {M5 M6}
 
 set scan_chains 4
 set tied_chain_inputs {}
+
+# Budget the scan enable inside the partition
+# The flat scan_en path may take about 640 ps at SS from the top's port. A delay of 550 ps from
+# the mean clock arrival leaves the partition about 250 ps from its pin to the last scan-enable
+# pin after the setup margin, and the top's tree the rest.
+set scan_enable_delays {clk 550}
 set place_density 0.60
 
 # Spare cells
