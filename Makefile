@@ -119,10 +119,16 @@ $(foreach block,plane_decoder compositor,$(eval $(call finish_rules,$(block))))
 # Partition views from the routed partition
 # Each corner is written in a session of its own, from the constraints without their driving
 # cells, so that neither the clock port's driver nor another corner's delays enter the model.
+# The functional constraints also hold scan_en at 0, and the model writer would then leave the
+# port without arcs, so that the top's shift mode could not time it into the partitions. That
+# line is dropped too. The top's functional constraints hold scan_en at 0 themselves, so its
+# functional timing does not change.
 VIEW_CORNERS := ss tt ff
+VIEW_HELD_ENABLE := ^set_case_analysis 0 \[get_ports scan_en\]$$
 $(VIEWS)/views.sdc: $(SDC_plane_decoder)
 	mkdir -p $(dir $@)
-	grep -v set_driving_cell $< > $@
+	grep -q '$(VIEW_HELD_ENABLE)' $< || { echo "views: $< no longer holds scan_en at 0 on one line"; exit 1; }
+	grep -v -e set_driving_cell -e '$(VIEW_HELD_ENABLE)' $< > $@
 
 $(eval $(call stamp_rule,$(BUILD)/plane_decoder/stamps/views.sha,$(BUILD)/plane_decoder/5_final.odb $(BUILD)/plane_decoder/final.spef flow/plane_decoder/views.tcl $(VIEWS)/views.sdc $(call stage_inputs,plane_decoder)))
 $(VIEWS)/plane_decoder.lef: $(BUILD)/plane_decoder/stamps/views.sha
@@ -139,18 +145,31 @@ views: $(VIEWS)/plane_decoder.lef
 
 $(BUILD)/compositor/1_floorplan.odb: $(VIEWS)/plane_decoder.lef
 
-# Top views for the hand-off, written the same way with the partition's view of each corner
-TOP_VIEWS := $(BUILD)/compositor/views
+# Released layouts
+# A release hands off the partition's base and the top after its metal-only ECO. The own checks, the
+# top's views and the hand-off read these files, and the top's verdict and power table come from the
+# run of the ECO's own configuration (compositor-eco, in build/signoff/compositor-eco).
+RELEASED_TOP ?= compositor_eco
+RELEASED_TOP_SIGNOFF ?= $(subst _,-,$(RELEASED_TOP))
+FINAL_DEF_compositor ?= $(BUILD)/$(RELEASED_TOP)/final.def
+FINAL_V_compositor ?= $(BUILD)/$(RELEASED_TOP)/final.v
+FINAL_SPEF_compositor ?= $(BUILD)/$(RELEASED_TOP)/final.spef
+FINAL_DB_compositor ?= $(BUILD)/$(RELEASED_TOP)/5_final.odb
+
+# Top views for the hand-off, written the same way from the released top with the partition's view of
+# each corner
+RELEASED_TOP_DIR := $(BUILD)/$(RELEASED_TOP)
+TOP_VIEWS := $(RELEASED_TOP_DIR)/views
 $(TOP_VIEWS)/views.sdc: $(SDC_compositor)
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(eval $(call stamp_rule,$(BUILD)/compositor/stamps/views.sha,$(BUILD)/compositor/5_final.odb $(BUILD)/compositor/final.spef flow/compositor/views.tcl $(TOP_VIEWS)/views.sdc $(VIEWS)/plane_decoder.lef $(call stage_inputs,compositor)))
-$(TOP_VIEWS)/compositor.lef: $(BUILD)/compositor/stamps/views.sha
-	export BLOCK_DIR=$(BUILD)/compositor SDC_FILE=$(TOP_VIEWS)/views.sdc NETLIST=; \
+$(eval $(call stamp_rule,$(RELEASED_TOP_DIR)/stamps/views.sha,$(RELEASED_TOP_DIR)/5_final.odb $(RELEASED_TOP_DIR)/final.spef flow/compositor/views.tcl $(TOP_VIEWS)/views.sdc $(VIEWS)/plane_decoder.lef $(call stage_inputs,compositor)))
+$(TOP_VIEWS)/compositor.lef: $(RELEASED_TOP_DIR)/stamps/views.sha
+	export BLOCK_DIR=$(RELEASED_TOP_DIR) SDC_FILE=$(TOP_VIEWS)/views.sdc NETLIST=; \
 	for corner in $(VIEW_CORNERS); do \
 	  export VIEW_CORNER=$$corner; \
-	  $(call layout,flow/compositor/views.tcl,$(BUILD)/compositor/logs/views_$$corner.log); \
+	  $(call layout,flow/compositor/views.tcl,$(RELEASED_TOP_DIR)/logs/views_$$corner.log); \
 	done
 
 top-views: $(TOP_VIEWS)/compositor.lef
@@ -183,7 +202,7 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 endef
 $(foreach block,plane_decoder compositor,$(eval $(call gds_rules,$(block))))
 
-gds: gds-plane_decoder gds-compositor
+gds: gds-plane_decoder gds-compositor gds-compositor_eco
 .PHONY: gds
 
 # Pictures of the routed levels
@@ -227,39 +246,48 @@ scan-chain-order:
 # Hand-off package of both levels
 # The package takes the reports, the sign-off verdicts and the own checks' transcript as make signoff
 # left them, and stops if one is missing or was made from another layout than the one it packages.
-# The scan chain order is written here, once the layouts are complete.
+# The scan chain order and the spare cell lists are written here, once the layouts are complete.
 # Its file list is the table of the section Hand-off package in doc/integration.rst.
 HANDOFF := $(BUILD)/handoff
 handoff: gds views top-views handoff-sdc
 	$(call scan_chain_order,$(FINAL_V_plane_decoder),$(FINAL_V_compositor),$(HANDOFF_REPORTS))
+	python3 -B scripts/spare_cells.py --def $(FINAL_DEF_plane_decoder) --out $(HANDOFF_REPORTS)/spare_cells_plane_decoder.csv
+	python3 -B scripts/spare_cells.py --def $(FINAL_DEF_compositor) --out $(HANDOFF_REPORTS)/spare_cells_compositor.csv \
+	  --used $(ECO_CHANGES)
 	python3 -B scripts/handoff_package.py --build $(BUILD) --out $(HANDOFF) --sdc $(HANDOFF_SDC) \
 	  --reports $(HANDOFF_REPORTS) --signoff $(BUILD)/signoff --own-checks $(OWN_TRANSCRIPT) \
+	  --released-top $(RELEASED_TOP) --top-signoff $(RELEASED_TOP_SIGNOFF) --eco-changes $(ECO_CHANGES) \
 	  --doc doc/integration.rst --commit $(LAYOUT_COMMIT)
 .PHONY: handoff
 
 # Sign-off of both levels
-# The partition is judged first, because the top's level check reads its report. Both levels
-# run even if the first fails, then the project's own checks with their transcript, and the target
-# fails if any did. The idle power of each level is judged by a configuration of its own, on the
-# power check and the goals alone, beside the top's run.
+# The partition is judged first, because the top's level check reads its report. The top's base and
+# its layout after the ECO are then judged side by side, each in its own configuration, beside the
+# idle runs. Every run goes on even if another fails, then the project's own checks with their
+# transcript, and the target fails if any did. The idle power of each level is judged by a
+# configuration of its own, on the power check and the goals alone.
 # The sign-off runs stand on a line of their own without a sub-make, so that make -n only prints
-# them. SIGNOFF_ARGS passes options to both runs, such as --release or --record.
+# them. SIGNOFF_ARGS passes options to both runs of the top, such as --release or --record, and
+# SIGNOFF_PARTITION_ARGS to the partition's run, which runs alone and can take more cores.
 SIGNOFF_ARGS ?=
+SIGNOFF_PARTITION_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_STATUS := $(BUILD)/signoff/levels.status
+SIGNOFF_LOGS := $(BUILD)/signoff
 IDLE_CHECKS := lock,bench,placement,power,goals
 IDLE_CORES ?= 2
-signoff-levels: gds views
+signoff-levels: gds views eco-synth eco-copy
 	mkdir -p $(dir $(SIGNOFF_STATUS))
 	status=0; \
-	signoff run signoff/plane_decoder.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/plane_decoder.toml $(SIGNOFF_PARTITION_ARGS) || status=1; \
+	signoff run signoff/compositor.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/compositor.log 2>&1 & top_base=$$!; \
+	signoff run signoff/compositor_eco.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/compositor-eco.log 2>&1 & top_eco=$$!; \
 	signoff run signoff/plane_decoder_idle.toml --only $(IDLE_CHECKS) -j $(IDLE_CORES) --out $(BUILD)/signoff/plane_decoder_idle \
-	  > $(BUILD)/signoff/plane_decoder_idle.log 2>&1 & partition_idle=$$!; \
+	  > $(SIGNOFF_LOGS)/plane_decoder_idle.log 2>&1 & partition_idle=$$!; \
 	signoff run signoff/compositor_idle.toml --only $(IDLE_CHECKS) -j $(IDLE_CORES) --out $(BUILD)/signoff/compositor_idle \
-	  > $(BUILD)/signoff/compositor_idle.log 2>&1 & top_idle=$$!; \
-	signoff run signoff/compositor.toml $(SIGNOFF_ARGS) || status=1; \
-	wait $$partition_idle || status=1; \
-	wait $$top_idle || status=1; \
-	tail -n 12 $(BUILD)/signoff/plane_decoder_idle.log $(BUILD)/signoff/compositor_idle.log; \
+	  > $(SIGNOFF_LOGS)/compositor_idle.log 2>&1 & top_idle=$$!; \
+	for run in $$top_base $$top_eco $$partition_idle $$top_idle; do wait $$run || status=1; done; \
+	tail -n 12 $(SIGNOFF_LOGS)/compositor.log $(SIGNOFF_LOGS)/compositor-eco.log \
+	  $(SIGNOFF_LOGS)/plane_decoder_idle.log $(SIGNOFF_LOGS)/compositor_idle.log; \
 	echo $$status > $(SIGNOFF_STATUS)
 
 signoff: signoff-levels
@@ -406,8 +434,8 @@ all: place-compositor
 
 include tools/checks.mk
 include tools/own_checks.mk
-include tools/eco.mk
 include tests/mutants/proofs.mk
+include tools/eco.mk
 
 # Continuous integration
 ci:

@@ -550,26 +550,44 @@ Hand-off package
 ----------------
 
 ``make handoff`` writes the package for chip integration to
-``build/handoff/``, one folder for each level and three files beside them. Run
-it after ``make signoff``: it takes the two reports, the sign-off verdicts and
-the own checks' transcript as that run left them, and stops with an error if
-one is missing or was made from another layout than the one it packages. The
-layouts are compared by the SHA-256 digest of their DEF, GDS, netlist and SPEF.
-The scan chain order of both levels is written again from the routed netlists
-each time, and no package is written if a chain is broken.
+``build/handoff/``, one folder for each level and three files beside them. It
+holds the released layouts: the partition's base and the top after its
+metal-only ECO, which is built in ``build/compositor_eco/``. Run it after
+``make signoff``: it takes the two reports, the sign-off verdicts and the own
+checks' transcript as that run left them, and stops with an error if one is
+missing or was made from another layout than the one it packages. The layouts
+are compared by the SHA-256 digest of their DEF, GDS, netlist and SPEF. The
+scan chain order of both levels is written again from the routed netlists each
+time, and no package is written if a chain is broken.
 The package needs none of the project's tools to be read. The file
 ``MANIFEST`` holds the table at the end of this section, and the package must
 hold exactly the files that the table names.
+
+The top's verdict in ``signoff.txt`` is that of the ECO's own sign-off
+configuration (``compositor-eco``), which judged the packaged top. The verdict
+of the top's base layout, from which the ECO started, follows it under the
+label ``compositor base``. The base layout itself is not packaged.
+
+Each level's spare cell list is written again from its packaged DEF by
+``make handoff``. It gives every cell named ``spare_`` with its cell, its place
+in um and its orientation, and marks with ``yes`` the spares that the ECO uses,
+which are those that its change description names. The package stops if a list
+and the DEF disagree on any spare. The top's folder also holds the ECO's change
+description and the comparison of the ECO's DEF with the base, which counts
+the cells added, removed, resized and moved and the nets rerouted. The package
+stops unless that comparison passed and touched every net that the change
+description names.
 
 The ASAP7 kit gives one set of extraction rules, with a single corner, so each
 level has one SPEF, used at SS, TT and FF. Sign-off extracts the same layout
 with the same rules and the kit's via resistances, and writes one SPEF for
 each corner, which are identical. The packaged SPEF is the one that the final
-layout stage extracted, from which the timing views and the constraints were
-made. On the partition of release 1.0 (commit edb5384) it held 43.6 pF of wire
+layout stage extracted (at the top, the ECO's stage), from which the timing
+views and the constraints were made. On the partition of release 1.0 (commit edb5384) it held 43.6 pF of wire
 capacitance, against 40.5 pF in sign-off's extraction, so timing with it is
 slightly pessimistic for setup; that comparison was not repeated for 1.1. Sign-off's files stay in
-``build/signoff/LEVEL/parasitics/``.
+the ``parasitics/`` folder of each run under ``build/signoff/``, which is
+``compositor-eco`` for the packaged top.
 
 The project's constraints take the reference of their port budgets from a
 helper of the sign-off installation, which picks the register clock pin
@@ -726,8 +744,13 @@ are the kit's, and you take them from the kit.
        position, clock-gate group and polarity
      - scan shift
      - the buffers on the links, which do not change the data
+   * - ``plane_decoder/spare_cells_plane_decoder.csv``
+     - spare cells of the partition: instance, cell, place in um, orientation
+       and whether the ECO uses it (none is used)
+     - layout
+     - the nets of their pins, which are in the netlist
    * - ``compositor/compositor.gds``
-     - layout of the routed top with the four partitions merged in
+     - layout of the top after the metal-only ECO, with the four partitions merged in
      - all corners and modes
      - the line banks and return-buffer macros, which are empty cells with the pins of their LEF
    * - ``compositor/compositor.lef``
@@ -747,11 +770,11 @@ are the kit's, and you take them from the kit.
      - FF, 0.77 V, 0 C, functional mode
      - exceptions given with ``-through`` or ``-to``
    * - ``compositor/compositor.v``
-     - final netlist of the top, with the partitions as cells
+     - final netlist of the top after the ECO, with the partitions as cells
      - all corners and modes
      - the partitions' contents, which are in plane_decoder.v, and fillers
    * - ``compositor/compositor.spef``
-     - parasitics of every routed net of the top
+     - parasitics of every routed net of the top after the ECO
      - the single extraction corner of the kit, used at SS, TT and FF
      - the nets inside the partitions, which are in plane_decoder.spef, and power nets
    * - ``compositor/compositor_func_ss.sdc``
@@ -792,8 +815,24 @@ are the kit's, and you take them from the kit.
        flop
      - scan shift
      - the flops inside the partitions, which are in scan_chains_plane_decoder.txt
+   * - ``compositor/spare_cells_compositor.csv``
+     - spare cells of the top: instance, cell, place in um, orientation and
+       whether the ECO uses it
+     - layout
+     - the nets of their pins, which are in the netlist and in eco_changes.txt
+   * - ``compositor/eco_changes.txt``
+     - change description of the metal-only ECO: the nets that it creates and
+       the spare and design pins that it connects or moves
+     - all corners and modes
+     - the RTL and testbench patches of the fix, which stay in the repository
+   * - ``compositor/eco_nets.rpt``
+     - comparison of the top after the ECO with its base: touched nets, cells
+       added, removed, resized and moved, nets added, reconnected and
+       rerouted, and the layers changed
+     - layout
+     - the names in any figure of more than 50, which is counted only
    * - ``signoff.txt``
-     - sign-off verdict and check results of both levels, with the digests of the layouts judged
+     - sign-off verdict and check results of the partition, of the top after the ECO and of the top's base, with the digests of the layouts judged
      - all
      - the items and figures of each check, which stay in the sign-off reports
    * - ``own_checks.txt``

@@ -2,6 +2,7 @@
 # Hand-off package
 
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -13,6 +14,8 @@ TAG = "handoff"
 LEVELS = ("plane_decoder", "compositor")
 MODES = ("func", "shift")
 CORNERS = ("ss", "tt", "ff")
+SPARE_PREFIX = "spare_"
+SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orientation", "used"]
 
 
 def fail(message):
@@ -79,26 +82,29 @@ def copy(source, target):
     shutil.copyfile(source, target)
 
 
-def signoff_lines(signoff, build, level):
-    path = os.path.join(signoff, level, "report.json")
+def signoff_lines(signoff, build, run, folder, label):
+    """Verdict lines of one sign-off run, which must have judged the layout in build/FOLDER."""
+    path = os.path.join(signoff, run, "report.json")
     report = json.loads(read_text(path, "the sign-off report"))
+    if report.get("name") != run:
+        fail(f"{path} is of the configuration {report.get('name')}, not {run}")
     for name in ("final.def", "final.gds"):
-        key = f"build/{level}/{name}"
-        if report.get("inputs", {}).get(key) != digest(os.path.join(build, level, name)):
-            fail(f"{path} judged another {key} than the one packaged")
+        key = f"build/{folder}/{name}"
+        if report.get("inputs", {}).get(key) != digest(os.path.join(build, folder, name)):
+            fail(f"{path} judged another {key} than the one in {build}")
     checks = report.get("checks", {})
     if not checks:
         fail(f"{path} lists no checks")
-    lines = [f"{level}: SIGNOFF {report['verdict']}",
-             f"{level}: report {path}, signoff {report.get('version', '?')}, release {str(report.get('release')).lower()}, "
-             f"not run: {', '.join(report.get('not_run', [])) or 'none'}",
-             f"{level}: judged build/{level}/final.def sha256 {digest(os.path.join(build, level, 'final.def'))}",
-             f"{level}: judged build/{level}/final.gds sha256 {digest(os.path.join(build, level, 'final.gds'))}"]
-    lines += [f"{level}: check {name} {check['status'].upper()}" for name, check in checks.items()]
+    lines = [f"{label}: SIGNOFF {report['verdict']}",
+             f"{label}: report {path}, configuration {run}, signoff {report.get('version', '?')}, "
+             f"release {str(report.get('release')).lower()}, not run: {', '.join(report.get('not_run', [])) or 'none'}",
+             f"{label}: judged build/{folder}/final.def sha256 {digest(os.path.join(build, folder, 'final.def'))}",
+             f"{label}: judged build/{folder}/final.gds sha256 {digest(os.path.join(build, folder, 'final.gds'))}"]
+    lines += [f"{label}: check {name} {check['status'].upper()}" for name, check in checks.items()]
     return lines
 
 
-def own_check_lines(path, build):
+def own_check_lines(path, build, folders):
     text = read_text(path, "the own checks' transcript")
     lines = text.splitlines()
     recorded = {}
@@ -108,7 +114,7 @@ def own_check_lines(path, build):
             recorded[os.path.normpath(match.group(2))] = match.group(1)
     for level in LEVELS:
         for name in ("final.def", "final.v", "final.spef"):
-            layout = os.path.normpath(os.path.join(build, level, name))
+            layout = os.path.normpath(os.path.join(build, folders[level], name))
             if recorded.get(layout) != digest(layout):
                 fail(f"{path} is not of the packaged {layout}")
     if not lines or not re.match(r"\d+ passed, \d+ failed$", lines[-1]):
@@ -117,12 +123,12 @@ def own_check_lines(path, build):
             or re.match(r"\d+ passed", line)]
 
 
-def check_report(path, build, level):
+def check_report(path, build, folder):
     text = read_text(path, "the report")
     match = re.search(r"^Database: .*\(sha256 (\w+)\)", text, re.MULTILINE)
     if not match:
         fail(f"{path} names no database digest")
-    if match.group(1) != digest(os.path.join(build, level, "final.def")):
+    if match.group(1) != digest(os.path.join(build, folder, "final.def")):
         fail(f"{path} is of another layout than the one packaged")
     if not re.search(r"^Commit: \S+", text, re.MULTILINE):
         fail(f"{path} names no commit")
@@ -132,14 +138,14 @@ def check_report(path, build, level):
     return result.group(1)
 
 
-def check_chain_order(path, build, level):
+def check_chain_order(path, build, level, folders):
     text = read_text(path, "the scan chain order")
     netlists = [("Netlist", level)] + ([("Partition netlist", LEVELS[0])] if level != LEVELS[0] else [])
     for label, source in netlists:
         match = re.search(rf"^{label}: .*\(sha256 (\w+)\)$", text, re.MULTILINE)
         if not match:
             fail(f"{path} names no digest of its {label.lower()}")
-        if match.group(1) != digest(os.path.join(build, source, "final.v")):
+        if match.group(1) != digest(os.path.join(build, folders[source], "final.v")):
             fail(f"{path} is of another {source} netlist than the one packaged")
     if not re.search(r"^Commit: \S+", text, re.MULTILINE):
         fail(f"{path} names no commit")
@@ -147,6 +153,79 @@ def check_chain_order(path, build, level):
     if not result:
         fail(f"{path} has no passing result line")
     return f"{result.group(1)} chains, {result.group(2)} scan flops"
+
+
+def def_spares(path):
+    """Spare cells of a DEF: name, then cell, place in um and orientation."""
+    text = read_text(path, "the DEF")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    section = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+    if not units or not section:
+        fail(f"{path} has no distance units or no COMPONENTS section")
+    scale = int(units.group(1))
+    spares = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-" or not words[1].startswith(SPARE_PREFIX):
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if not place:
+            fail(f"{path}: the spare cell {words[1]} is not placed")
+        spares[words[1]] = (words[2], int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3))
+    return spares
+
+
+def check_spare_list(path, def_path):
+    """Hold a spare cell list to the spare cells of the packaged DEF, and count those in use."""
+    rows = list(csv.reader(read_text(path, "the spare cell list").splitlines()))
+    if not rows or rows[0] != SPARE_COLUMNS:
+        fail(f"{path} does not begin with the columns {', '.join(SPARE_COLUMNS)}")
+    listed = {}
+    for row in rows[1:]:
+        try:
+            if len(row) != len(SPARE_COLUMNS) or row[5] not in ("yes", "no"):
+                raise ValueError
+            listed[row[0]] = (row[1], float(row[2]), float(row[3]), row[4], row[5] == "yes")
+        except ValueError:
+            fail(f"{path}: cannot read the row {','.join(row)}")
+    spares = def_spares(def_path)
+    if not spares:
+        fail(f"{def_path} holds no cell named {SPARE_PREFIX}*")
+    strangers = sorted(set(listed) ^ set(spares))
+    if strangers:
+        fail(f"{path} and {def_path} differ in {len(strangers)} spare cells, first {strangers[0]}")
+    for name, (cell, x, y, orientation) in spares.items():
+        row = listed[name]
+        if row[0] != cell or abs(row[1] - x) > 0.0005 or abs(row[2] - y) > 0.0005 or row[3] != orientation:
+            fail(f"{path} gives {name} another cell or place than {def_path}")
+    return len(listed), sum(row[4] for row in listed.values())
+
+
+def check_eco_nets(path, changes):
+    """The ECO's net comparison must have passed and touched every net that the change description names."""
+    lines = read_text(path, "the ECO's net report").rstrip().splitlines()
+    if not lines or lines[-1] != "compare: PASS":
+        fail(f"{path} does not end in compare: PASS")
+    touched = next((line.split(":", 1)[1].split() for line in lines if re.match(r"touched_nets \d+:", line)), None)
+    if touched is None:
+        fail(f"{path} has no line of touched nets")
+    named = set()
+    for line in read_text(changes, "the ECO's change description").splitlines():
+        words = line.split("#", 1)[0].split()
+        if words[:1] == ["create_net"]:
+            named.update(words[1:2])
+        elif words[:1] in (["connect_input"], ["connect_output"]):
+            named.update(words[3:4])
+        elif words[:1] == ["move_input"]:
+            named.update(words[3:5])
+    if not named:
+        fail(f"{changes} names no net")
+    missing = sorted(named - set(touched))
+    if missing:
+        fail(f"{path} is of another change than {changes}: {len(missing)} of its nets not touched, first {missing[0]}")
+    figures = {match.group(1): match.group(2) for match in (re.match(r"((?:cells|nets)_\w+) (\d+)", line) for line in lines)
+               if match}
+    return ", ".join(f"{name} {figures.get(name, '?')}" for name in ("cells_added", "cells_moved", "nets_rerouted"))
 
 
 def main():
@@ -157,12 +236,17 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--own-checks", required=True)
+    parser.add_argument("--released-top", required=True)
+    parser.add_argument("--top-signoff", required=True)
+    parser.add_argument("--eco-changes", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("--commit", required=True)
     arguments = parser.parse_args()
     build = arguments.build
     out = arguments.out
     entries = manifest_entries(arguments.doc)
+    top = LEVELS[1]
+    folders = {LEVELS[0]: LEVELS[0], top: arguments.released_top}
 
     # Start from an empty package
     if os.path.isdir(out):
@@ -171,25 +255,26 @@ def main():
 
     # Copy the views of each level
     for level in LEVELS:
-        views = os.path.join(build, level, "views")
+        folder = os.path.join(build, folders[level])
+        views = os.path.join(folder, "views")
         target = os.path.join(out, level)
-        copy(os.path.join(build, level, "final.gds"), os.path.join(target, f"{level}.gds"))
-        copy(os.path.join(build, level, "final.v"), os.path.join(target, f"{level}.v"))
-        copy(os.path.join(build, level, "final.spef"), os.path.join(target, f"{level}.spef"))
+        copy(os.path.join(folder, "final.gds"), os.path.join(target, f"{level}.gds"))
+        copy(os.path.join(folder, "final.v"), os.path.join(target, f"{level}.v"))
+        copy(os.path.join(folder, "final.spef"), os.path.join(target, f"{level}.spef"))
         copy(os.path.join(views, f"{level}.lef"), os.path.join(target, f"{level}.lef"))
         for corner in CORNERS:
             copy(os.path.join(views, f"{level}_{corner}.lib"), os.path.join(target, f"{level}_{corner}.lib"))
             for mode in MODES:
                 name = f"{level}_{mode}_{corner}.sdc"
                 copy(os.path.join(arguments.sdc, level, name), os.path.join(target, name))
-        progress(f"copied the views of {level}")
+        progress(f"copied the views of {level} from {folder}")
 
     # Copy the two reports, each of the packaged layout
     reports = [("plane_decoder", "clock_trunks_plane_decoder.rpt"), ("compositor", "clock_trunks_compositor.rpt"),
                ("compositor", "reserved_m7.rpt")]
     for level, name in reports:
         source = os.path.join(arguments.reports, name)
-        result = check_report(source, build, level)
+        result = check_report(source, build, folders[level])
         copy(source, os.path.join(out, level, name))
         progress(f"copied {name}, result {result}")
 
@@ -197,18 +282,35 @@ def main():
     for level in LEVELS:
         name = f"scan_chains_{level}.txt"
         source = os.path.join(arguments.reports, name)
-        chains = check_chain_order(source, build, level)
+        chains = check_chain_order(source, build, level, folders)
         copy(source, os.path.join(out, level, name))
         progress(f"copied {name}, {chains}")
 
-    # Write the sign-off verdicts and the own checks' results
-    lines = []
+    # Copy the spare cell list of each level, written from the packaged DEF
     for level in LEVELS:
-        lines += signoff_lines(arguments.signoff, build, level)
+        name = f"spare_cells_{level}.csv"
+        source = os.path.join(arguments.reports, name)
+        count, used = check_spare_list(source, os.path.join(build, folders[level], "final.def"))
+        copy(source, os.path.join(out, level, name))
+        progress(f"copied {name}, {count} spare cells, {used} used")
+
+    # Copy the ECO's change description and the comparison of its nets with the base
+    nets = os.path.join(build, folders[top], "reports", "eco_nets.rpt")
+    figures = check_eco_nets(nets, arguments.eco_changes)
+    copy(arguments.eco_changes, os.path.join(out, top, "eco_changes.txt"))
+    copy(nets, os.path.join(out, top, "eco_nets.rpt"))
+    progress(f"copied {arguments.eco_changes} and {nets}, {figures}")
+
+    # Write the sign-off verdicts and the own checks' results
+    # The top's verdict is that of its configuration after the ECO. The base's verdict follows, marked
+    # as such, for the layout that the ECO started from.
+    lines = signoff_lines(arguments.signoff, build, LEVELS[0], folders[LEVELS[0]], LEVELS[0])
+    lines += signoff_lines(arguments.signoff, build, arguments.top_signoff, folders[top], top)
+    lines += signoff_lines(arguments.signoff, build, top, top, f"{top} base")
     with open(os.path.join(out, "signoff.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
     progress("; ".join(line for line in lines if "SIGNOFF" in line))
-    lines = own_check_lines(arguments.own_checks, build)
+    lines = own_check_lines(arguments.own_checks, build, folders)
     with open(os.path.join(out, "own_checks.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
     progress(f"own checks: {lines[-1]}")
