@@ -61,7 +61,11 @@ channel_width = python3 -B scripts/channel_width.py --def $(1) --lef $(LEFS_comp
 	--master plane_decoder --count $(words $(PARTITIONS)) --limit-um $(CHANNEL_LIMIT_UM)
 
 # Flat timing: mode, corner, SDC, report
+# The shift mode budgets scan_en against each clock, and its paths are reported and judged on their own.
+FLAT_SCAN_ENABLE_func :=
+FLAT_SCAN_ENABLE_shift := scan_en
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) FLAT_TOP=compositor \
+	FLAT_SCAN_ENABLE=$(FLAT_SCAN_ENABLE_$(1)) \
 	FLAT_TOP_NETLIST=$(FINAL_V_compositor) FLAT_TOP_SPEF=$(FINAL_SPEF_compositor) \
 	FLAT_PARTITION_LEF=$(VIEWS)/plane_decoder.lef FLAT_PARTITION_NETLIST=$(FINAL_V_plane_decoder) \
 	FLAT_PARTITION_SPEF=$(FINAL_SPEF_plane_decoder) FLAT_PARTITIONS="$(PARTITIONS)" \
@@ -82,8 +86,9 @@ VIEW_OUTPUT_MARGINS :=
 VIEW_DELAY_DERATES := 0.95 1.05
 
 # Measure the port arcs of a routed level: level, corner, arcs file
-view_timing = mkdir -p $(dir $(3)) && VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ARCS=$(3) BLOCK_DIR=$(ROUTED)/$(1) \
-	SDC_FILE=$(ROUTED)/$(1)/views/views.sdc PARTITION_VIEWS=$(ROUTED)/plane_decoder/views NETLIST= \
+view_timing = mkdir -p $(dir $(3)) && VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_ARCS=$(3) \
+	BLOCK_DIR=$(ROUTED)/$(patsubst compositor,$(RELEASED_TOP),$(1)) \
+	SDC_FILE=$(ROUTED)/$(patsubst compositor,$(RELEASED_TOP),$(1))/views/views.sdc PARTITION_VIEWS=$(ROUTED)/plane_decoder/views NETLIST= \
 	THREADS=$(OWN_THREADS) LAYOUT_SESSION=$(LAYOUT_SESSION) \
 	$(LAYPNR) -threads $(OWN_THREADS) -no_splash -exit scripts/view_timing.tcl > $(basename $(3)).log 2>&1; \
 	grep -q 'view timing .*: wrote' $(basename $(3)).log || { tail -5 $(basename $(3)).log; exit 1; }
@@ -93,7 +98,7 @@ view_compare = python3 -B scripts/view_compare.py --tolerance-ps $(VIEW_TOLERANC
 	$(if $(strip $(VIEW_OUTPUT_MARGINS)),$(foreach margin,$(shell printf '%s %s %s\n' $(VIEW_OUTPUT_MARGINS) | tr ' ' ':'),--output-margin $(subst :, ,$(margin)))) \
 	--delay-derate $(VIEW_DELAY_DERATES) --table $(1) $(2)
 view_cases = $(foreach level,plane_decoder compositor,$(foreach corner,$(VIEW_CHECK_CORNERS),\
-	--case $(level) $(corner) $(ROUTED)/$(level)/views/$(level)_$(corner).lib $(VIEW_CHECK)/$(level)_$(corner).tsv))
+	--case $(level) $(corner) $(ROUTED)/$(patsubst compositor,$(RELEASED_TOP),$(level))/views/$(level)_$(corner).lib $(VIEW_CHECK)/$(level)_$(corner).tsv))
 
 # Port slacks of a routed level: level, corner, SDC, slack table, further settings
 PORT_LIBS_plane_decoder = $(KIT_LIBS)/fakeram_256x128.lib
@@ -265,13 +270,14 @@ scan-shift-compositor: $(CELL_MODELS)/cells.f
 HOLD_WORK := $(OWN)/hold_breakdown
 HOLD_LIBERTY = $(filter-out %FAKE.lib,$(wildcard $(KIT_LIBS)/asap7sc7p5t_*VT_FF_nldm_*.lib*))
 HOLD_POWER_plane_decoder ?= $(ROUTED)/signoff/plane_decoder/power/instances.tsv
-HOLD_POWER_compositor ?= $(ROUTED)/signoff/compositor/power/instances.tsv
+HOLD_POWER_compositor ?= $(ROUTED)/signoff/$(RELEASED_TOP_SIGNOFF)/power/instances.tsv
 HOLD_LIBS_plane_decoder = $(KIT_LIBS)/fakeram_256x128.lib
 HOLD_LIBS_compositor = $(KIT_LIBS)/fakeregfile_128x64.lib $(ROUTED)/plane_decoder/views/plane_decoder_ff.lib
 
 # Measure the hold buffers' cell delays at FF: level
-hold_delays = mkdir -p $(HOLD_WORK) && HOLD_LEVEL=$(1) HOLD_DATABASE=$(ROUTED)/$(1)/5_final.odb \
-	HOLD_SPEF=$(ROUTED)/$(1)/final.spef HOLD_SDC=$(ROUTED)/$(1)/final.sdc HOLD_LIBS="$(HOLD_LIBS_$(1))" \
+hold_delays = mkdir -p $(HOLD_WORK) && HOLD_LEVEL=$(1) HOLD_DATABASE=$(ROUTED)/$(patsubst compositor,$(RELEASED_TOP),$(1))/5_final.odb \
+	HOLD_SPEF=$(ROUTED)/$(patsubst compositor,$(RELEASED_TOP),$(1))/final.spef \
+	HOLD_SDC=$(ROUTED)/$(patsubst compositor,$(RELEASED_TOP),$(1))/final.sdc HOLD_LIBS="$(HOLD_LIBS_$(1))" \
 	HOLD_DELAYS=$(HOLD_WORK)/$(1)_delays.tsv $(LAYPNR) -threads $(OWN_THREADS) -no_splash -exit scripts/hold_delays.tcl \
 	> $(HOLD_WORK)/$(1)_delays.log 2>&1; \
 	grep -q 'hold delays .*: wrote' $(HOLD_WORK)/$(1)_delays.log || { tail -5 $(HOLD_WORK)/$(1)_delays.log; exit 1; }
@@ -288,7 +294,7 @@ hold-breakdown-delays:
 	$(foreach level,plane_decoder compositor,echo "hold breakdown: measuring $(level)"; $(call hold_delays,$(level));)
 
 hold-breakdown: hold-breakdown-delays
-	$(call hold_breakdown,$(ROUTED)/plane_decoder/final.v,$(ROUTED)/compositor/final.v,$(HANDOFF_REPORTS))
+	$(call hold_breakdown,$(ROUTED)/plane_decoder/final.v,$(ROUTED)/$(RELEASED_TOP)/final.v,$(HANDOFF_REPORTS))
 
 .PHONY: hold-breakdown-delays hold-breakdown
 
@@ -414,11 +420,18 @@ negative-handoff-sdc: $(HANDOFF_SDC)/plane_decoder/plane_decoder_func_ss.sdc
 	! cmp -s $< $(NEGATIVE)/handoff_sdc/plane_decoder_func_ss.sdc
 	$(call expect_failure,$(call handoff_sdc_compare,plane_decoder,func,ss,$(NEGATIVE)/handoff_sdc/plane_decoder_func_ss.sdc,$(NEGATIVE)/handoff_sdc),$(NEGATIVE)/handoff_sdc/run.log,'port slacks differ')
 
-# Time the top against a 300 ps clock
+# Time the top against a 300 ps clock, then give scan_en a budget of a whole 909 ps period in shift, then
+# hold scan_en at 1 in shift, as release 1.2 did
 negative-flat-timing:
 	mkdir -p $(NEGATIVE)/flat
 	sed -e 's/-period 909 /-period 300 /' constraints/compositor_func.sdc > $(NEGATIVE)/flat/compositor_func.sdc
 	$(call expect_failure,$(call flat_timing,func,SS,$(NEGATIVE)/flat/compositor_func.sdc,$(NEGATIVE)/flat/func_ss.rpt),$(NEGATIVE)/flat/run.log,'FAIL: setup slack')
+	sed -e 's/^set scan_enable_max .*/set scan_enable_max 909/' constraints/compositor_shift.sdc > $(NEGATIVE)/flat/compositor_shift_budget.sdc
+	! cmp -s constraints/compositor_shift.sdc $(NEGATIVE)/flat/compositor_shift_budget.sdc
+	$(call expect_failure,$(call flat_timing,shift,SS,$(NEGATIVE)/flat/compositor_shift_budget.sdc,$(NEGATIVE)/flat/shift_budget_ss.rpt),$(NEGATIVE)/flat/shift_budget.log,'scan_en setup slack -')
+	sed -e 's/^set_case_analysis 1 \[get_ports test_mode\]$$/&\nset_case_analysis 1 [get_ports scan_en]/' constraints/compositor_shift.sdc > $(NEGATIVE)/flat/compositor_shift_held.sdc
+	! cmp -s constraints/compositor_shift.sdc $(NEGATIVE)/flat/compositor_shift_held.sdc
+	$(call expect_failure,$(call flat_timing,shift,SS,$(NEGATIVE)/flat/compositor_shift_held.sdc,$(NEGATIVE)/flat/shift_held_ss.rpt),$(NEGATIVE)/flat/shift_held.log,'no scan_en path for setup on the fall from clk')
 
 # Turn every RVT cell of the partition into SLVT
 negative-slvt-share:
@@ -466,12 +479,12 @@ negative-scan-shift: $(CELL_MODELS)/cells.f
 negative-hold-breakdown: hold-breakdown-delays
 	mkdir -p $(NEGATIVE)/hold_breakdown
 	sed -e '0,/\.SI(/s//.SI /' $(ROUTED)/plane_decoder/final.v > $(NEGATIVE)/hold_breakdown/unparsed.v
-	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unparsed.v,$(ROUTED)/compositor/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unparsed.log,'line [0-9]*: cannot parse')
+	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unparsed.v,$(ROUTED)/$(RELEASED_TOP)/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unparsed.log,'line [0-9]*: cannot parse')
 	sed -E '0,/^ ([A-Za-z0-9]+)_ASAP7_75t_R (hold[0-9]+) /s//\1_ASAP7_75t_Q \2 /' $(ROUTED)/plane_decoder/final.v > $(NEGATIVE)/hold_breakdown/unknown.v
-	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unknown.v,$(ROUTED)/compositor/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unknown.log,'no LEF for master [A-Za-z0-9]*_ASAP7_75t_Q')
+	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unknown.v,$(ROUTED)/$(RELEASED_TOP)/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unknown.log,'no LEF for master [A-Za-z0-9]*_ASAP7_75t_Q')
 	sed -e 's/^endmodule/ BUFx2_ASAP7_75t_R hold999999 (.A(cfg_valid),\n    .Y(hold_unloaded));\nendmodule/' \
 	  $(ROUTED)/plane_decoder/final.v > $(NEGATIVE)/hold_breakdown/unloaded.v
-	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unloaded.v,$(ROUTED)/compositor/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unloaded.log,'hold buffer hold999999 fits no class')
+	$(call expect_failure,$(call hold_breakdown,$(NEGATIVE)/hold_breakdown/unloaded.v,$(ROUTED)/$(RELEASED_TOP)/final.v,$(NEGATIVE)/hold_breakdown),$(NEGATIVE)/hold_breakdown/unloaded.log,'hold buffer hold999999 fits no class')
 
 # Let a partition flop and the flop after it exchange their SI nets, so that the first flop shifts
 # from its own output and the chain passes it by, then add a plain flop without the spare prefix
