@@ -14,8 +14,11 @@ had no part in it worked through with only the requirements and the plan, one
 for function and one for timing and layout. Rows H1 to H5 come from the review
 of the release 1.2 targets, and rows K1 to K14 from the review of the chain
 order plan (section Test of the specification), which one reviewer who had no
-part in it worked through with only the requirements and the plan. Every fix
-is part of the specification.
+part in it worked through with only the requirements and the plan. Rows E1 to
+E5 come from the review of the release 1.3 plan (spare cells, ``scan_en``
+timing and the C13 change), and rows F1 to F9 from one reviewer's reading of
+the C13 fix against the specification, with directed and random runs of the
+crossing. Every fix is part of the specification.
 
 Bench runs are named by their ``test=`` plusarg. All twelve bench runs pass in
 both simulators. The other checks named below are the project's own checks
@@ -214,10 +217,10 @@ and the sign-off run.
      - None
      - Reading of ``config_streamer`` and ``frame_setup``. A run with 80 resets placed across START and the stream produced the stray beats, and a shadow ``payload_base`` never differed while a frame ran. That run is not part of the bench. No formal proof.
    * - C13
-     - In test mode a ``rst_n`` pulse that no ``pclk`` edge samples leaves the ``clk`` side of the APB crossing in reset. In one run a 0.6 ns pulse away from any ``pclk`` edge gave one STATUS read that completed OKAY, and every later core register access ended with ``apb_pslverr`` until a reset that ``pclk`` sees.
+     - In test mode a ``rst_n`` pulse that no ``pclk`` edge samples leaves the ``clk`` side of the APB crossing in reset. In one run a 0.6 ns pulse away from any ``pclk`` edge gave one STATUS read that completed OKAY, and every later core register access ended with ``apb_pslverr`` until a reset that ``pclk`` sees. A pulse that only ``pclk`` samples leaves the ``pclk`` side waiting in the same way.
      - Low, test mode only, where the tester controls both resets
-     - None. The RTL is frozen, and the integration notes require the tester to hold the resets inactive while it shifts. No failing test was added, so this stays open.
-     - Not covered. The test-mode cases of ``test=core_reset`` pulse ``rst_n`` across a ``pclk`` edge.
+     - Closed in release 1.3 by a metal-only ECO of the top (specification, section Test mode under Resets). The side that missed a sampled pulse follows the other through the handshake, and the APB side holds its clear until it sees the core ready. Rows F1 to F9 hold the review of the fix.
+     - The C13 cases of ``test=core_reset`` (eco/c13/bench.patch): pulses seen by both clocks, by ``clk`` alone at response tags 0 and 1, by ``pclk`` alone and by neither. The run fails on the release 1.2 RTL and passes on the patched RTL and on the ECO netlist. Only at the functional clock (F8).
    * - C14
      - CI ran no coverage check and drew mutants at the top only, so a bench change that lost coverage or let a partition mutant survive passed CI. Its steps ran one after another.
      - Low, process
@@ -406,10 +409,80 @@ and the sign-off run.
    * - K13
      - The fall of ``scan_en`` between the last shift edge and the capture edge reaches 7,258 scan-enable pins and the gates' test enables, and is timed in neither mode.
      - Low
-     - Not fixed in release 1.2. The shift mode holds ``scan_en`` at 1 and the functional mode at 0, so the change is untimed, as in release 1.1. It stays open.
-     - Not covered
+     - Closed in release 1.3. The shift mode leaves ``scan_en`` free and budgets it against each clock it reaches (specification, section Scan enable timing), and the layout repairs its tree to the bound between the clocks.
+     - Sign-off slack in shift mode at both levels, flat timing own check in shift (scan_en per clock and edge)
    * - K14
      - Balance arithmetic.
      - None
      - 7,258 flops give chains of 1,814 or 1,815 flops, so the top's chains 0 to 3 hold 7,256 or 7,260.
      - CI floorplan and scan check
+   * - E1
+     - Spare flops kept off the chains fail the project's own checks. The floorplan check reports an unscanned flop, the scan chain order stops on flops that are on no chain, and "every scan flop flushed" cannot hold.
+     - Medium, CI and release blocked
+     - Spare flops carry the prefix ``spare_``. The floorplan, chain order and scan shift checks set it aside with a written reason and still fail on a plain flop without it. The target is every scan flop on a chain.
+     - CI floorplan fault ``flop_unscanned``, the negative runs of the scan shift and chain order checks (a plain flop added to the partition netlist)
+   * - E2
+     - At the top ``scan_en`` reaches flops of both clocks, and the bound between the clocks is 909 ps. A budget of 4.5 ns against one clock fails setup at the other clock's flops by more than 3.5 ns, or leaves their hold unchecked.
+     - High, shift timing fails or K13 stays half open
+     - The port is budgeted against both clocks with 10 ps, which the longest flat path meets within the bound (+23.7 ps at SS). The partition's view carries ``scan_en`` arcs, so that the top's shift mode times it into the partitions.
+     - Sign-off shift mode at the top, flat timing own check in shift
+   * - E3
+     - A rebuilt tree moved the top's idle power by 2% with unchanged RTL, so a bound of 0.5% on the spares' power judges tree noise.
+     - Medium, bound untestable
+     - The spares' power from sign-off's instance table is bounded at 1 uW a level, and the drift against release 1.2 at 2.5%, with its cause.
+     - Release 1.3 record, power by group and the spare rows of the instance tables
+   * - E4
+     - The router on a routed database also moves neighbouring wires and the clock trunks, so "reroute only the touched nets" fails, or the trunks move in a metal-only change.
+     - Medium
+     - The ECO stage routes in a session from the DEF in which every other net is special wiring, and copies the touched nets' wiring back. Its own comparison fails on any untouched net whose wiring changed and on any change on M5 to M9. Sign-off's frozen check holds those layers and V4 to V8, and ``nets_rerouted`` is bounded by the touched count.
+     - ``make eco-spares`` (comparison with the base), sign-off's frozen check of the ECO configuration
+   * - E5
+     - A pulse seen by ``pclk`` alone also sticks the crossing. A test of the ``clk``-alone case only passes a fix that repairs one side.
+     - Medium, fault hidden behind a passing test
+     - The bench patch pulses in four test-mode cases (both, ``clk`` alone, ``pclk`` alone, neither), and the specification states each outcome.
+     - ``test=core_reset`` with eco/c13/bench.patch
+   * - F1
+     - First form of the fix: the core side kept its sighting of the last APB phase until the request FIFO filled. A ``rst_n`` pulse that ``clk`` samples just before a write's access edge, with no access since the last reset, let the core side leave reset on that sighting, so the write took effect after the core reset while the APB side reported ``apb_pslverr``, and the write pointer survived a reset that the core side took (row R9). Seen in 42 of 141 ``clk``-only and 20 of 20 both-sampled directed trials at 0.909 ns.
+     - Medium
+     - The kept sighting is removed, so the core side leaves reset only after a fresh APB phase. The directed runs then gave no fault at ``clk`` periods from 0.909 to 11 ns.
+     - Directed in-flight runs of the crossing on the full top, outside the repository's bench (not part of CI)
+   * - F2
+     - First form of the fix, ``clk`` slower than about half of ``pclk`` in test mode: one pulse that ``clk`` samples made the two sides take turns in reset for good (13 of 13 at equal periods of 10 ns).
+     - High
+     - Removed with F1. No stuck trial at any period from 0.909 to 19 ns in the directed runs.
+     - As F1
+   * - F3
+     - Test mode, a core write in flight. A ``rst_n`` pulse that only ``pclk`` samples ends the write with ``apb_pslverr`` after it has executed, and the core registers are not reset. A ``presetn`` pulse that only ``clk`` samples does not reset the APB side, and the access ends with ``apb_pslverr`` after it has executed.
+     - Low, test mode only
+     - Specification text (section Test mode): an access in flight at such a pulse may have taken effect although it ends with ``apb_pslverr``.
+     - Not covered by the bench
+   * - F4
+     - Functional mode with ``scan_en`` and ``test_mode`` at 0.
+     - None
+     - Every added term is 0 or reduces to the release 1.2 term. 968 directed functional trials gave results identical to the release 1.2 RTL.
+     - Functional equivalence own check of the base and patched tops, and its negative run
+   * - F5
+     - Functional mode, release 1.2 RTL: a second reset pulse during the handshake of the first (two pulses 25 ns apart in one trace) lets the core side leave on the old phase's sighting, and the next access is lost, with ``apb_pready`` low until another reset. Seen with pulses 0 to 60 ns apart in 4 of 4 random seeds, and not with pulses at least 400 ns apart.
+     - Medium, APB hang on a bouncing reset
+     - None in release 1.3, whose ECO leaves the functional mode unchanged. The integration notes ask for reset pulses at least 400 ns apart. Open.
+     - Not covered
+   * - F6
+     - ``test_mode`` changing while one reset is held. The crossing is correct, but the domain whose reset is not held switches its reset select with the pin high, and the and-or select has a static hazard when ``test_mode`` falls. ``test_mode`` is untimed.
+     - Low, present since release 1.0
+     - Specification text: change ``test_mode`` only while both ``rst_n`` and ``presetn`` are held low.
+     - Not covered (zero-delay simulation cannot show the hazard)
+   * - F7
+     - Test mode, a reset pin edge inside the setup and hold window of a clock edge. The request flops sample the pins directly, and a metastable sample can split one write.
+     - Low, present since release 1.0
+     - Accepted. The integration notes ask the tester to place reset edges away from clock edges.
+     - Not covered
+   * - F8
+     - The bench patch pulses only ``rst_n``, never with an access in flight, and only at the functional clock. The ``core_reset`` run stops with a Verilator timing error at ``+period_ns=6`` and ``10``.
+     - Medium, cases that only runs outside the bench cover
+     - Not fixed in release 1.3. F1, F2 and F3 were found and checked by directed runs outside the bench. The bench has no free run for them within its 40 s limit.
+     - Not covered
+   * - F9
+     - Fixed form: a second pulse that ``clk`` samples within the handshake of the first, while the APB side holds its clear, leaves the crossing in reset until a reset that both clocks see (random runs with pulses 0 to 400 ns apart: 18 to 26 of 30 seeds pass). The longest handshake measured was 150 ns.
+     - Low, test mode only
+     - Stated as a limit of use: reset pulses in test mode at least 200 ns apart, and the ``clk`` period at most the ``pclk`` period. With pulses at least 200 ns apart, 30 of 30 random seeds pass at 0.909, 4.545 and 10 ns.
+     - Random runs of the crossing outside the repository's bench (not part of CI)

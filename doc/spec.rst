@@ -1423,6 +1423,10 @@ in test mode completes with ``apb_pslverr``, as one cut off by a crossing reset
 does, because the core side resets the returned tag at about the same time
 and the reset value can match the tag that was sent. In the ``core_reset``
 bench run the crossing leaves reset 7 to 9 ``pclk`` cycles after such a pulse.
+A core write that is in flight when a pulse arrives that only one clock
+samples may have taken effect although it ends with ``apb_pslverr``: a
+``rst_n`` pulse that only ``pclk`` samples, or a ``presetn`` pulse that only
+``clk`` samples, leaves the core registers as they are.
 
 ``presetn`` is part of the crossing's reset request as well, so a short
 ``presetn`` pulse in test mode moves the crossing in the same way. It resets
@@ -1434,10 +1438,12 @@ period, and reset pulses at least 200 ns apart, counted from one pulse's
 release to the next pulse's start. The longest handshake measured was 150 ns,
 at equal periods of 10 ns. A second pulse that ``clk`` samples within a
 handshake can leave the crossing in reset until a reset that both clocks see.
-You change ``test_mode`` only while ``rst_n`` or ``presetn`` is held low, for
-at least 20 ns before and after the change. Both sides of the crossing are
-then in reset in either mode, and they leave reset by the handshake of the
-mode that holds at the release.
+You change ``test_mode`` only while both ``rst_n`` and ``presetn`` are held
+low, for at least 20 ns before and after the change. Both sides of the
+crossing are then in reset in either mode, and they leave reset by the
+handshake of the mode that holds at the release. A domain whose reset is not
+held would switch its reset select with the pin high, and the select's and-or
+form can then pass a short reset when ``test_mode`` falls.
 
 With ``test_mode`` at 0 the crossing behaves exactly as in release 1.2. Every
 register's next state is the same function of its inputs, which the project's
