@@ -157,6 +157,21 @@ must hold ``rst_n`` and ``presetn`` inactive (high) while the scan chains
 shift. The shift-mode constraints set both pins constant, so a reset that
 changes during shift is not covered by the block's timing.
 
+From release 1.3, a reset pulse in ``test_mode`` that only one clock samples
+takes both sides of the APB crossing through reset, so core register accesses
+end with ``apb_pslverr`` only until the crossing is out of reset, 7 to 9
+``pclk`` cycles in the bench. A pulse that falls between the edges of both
+clocks changes nothing, and only a pulse that a ``clk`` edge samples resets the
+core registers. In ``test_mode`` keep reset pulses at least 200 ns apart and
+the ``clk`` period at most the ``pclk`` period, place reset edges away from
+clock edges, and change ``test_mode`` only while both ``rst_n`` and
+``presetn`` are held low, for at least 20 ns before and after the change
+(specification, section Test mode under Resets).
+
+In functional mode, keep reset pulses at least 400 ns apart. Two pulses within
+one crossing handshake can lose the next core access and hold ``apb_pready``
+low until another reset (review row F5, open).
+
 
 AXI read port
 -------------
@@ -228,7 +243,7 @@ Test
    * - Port
      - Use
    * - ``scan_en``
-     - 1 during shift. It also enables the clock gates.
+     - 1 during shift. It also enables the clock gates. Budgeted in shift at 10 ps from the mean arrival of ``clk`` and of ``pclk`` at the top's registers, with a minimum of 0.
    * - ``test_mode``
      - 1 in every test mode. The reset pins then drive the internal resets directly.
    * - ``scan_in[5:0]``, ``scan_out[5:0]``
@@ -274,8 +289,12 @@ lengths are unchanged: each partition chain holds 1,814 or 1,815 flops, so
 chains 0 to 3 hold 7,256 or 7,260.
 
 The timing modes are functional and scan shift. In shift both clocks run at
-100 MHz with ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``presetn``
-held at 1. The chains have no lockup latches, so each chain is shifted by its
+100 MHz with ``test_mode`` at 1 and ``rst_n`` and ``presetn`` held at 1.
+From release 1.3 ``scan_en`` is timed in shift, both its fall before the
+capture edge and its rise after it. Drive it so that it reaches the top's port
+within 10 ps of the mean arrival of ``clk``, and of ``pclk``, at the top's
+registers, as the hand-off's shift constraints state. Paths between ``clk`` and
+``pclk`` are not timed as one capture, so capture on one clock at a time. The chains have no lockup latches, so each chain is shifted by its
 own clock. The reset synchronizers are not scanned.
 
 

@@ -1092,8 +1092,9 @@ Clocking
      - APB slave and APB-side registers
 
 The partitions have ``clk`` only. The timing modes are ``func`` and ``shift``.
-In ``shift``, ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` are 1 by
-case analysis and both clocks run at 10 ns. Clock gates are ASAP7 ICG cells
+In ``shift``, ``test_mode``, ``rst_n`` and ``presetn`` are 1 by case analysis,
+``scan_en`` is timed from its port (see Scan enable timing), and both clocks
+run at 10 ns. Clock gates are ASAP7 ICG cells
 behind the ``clock_gate`` wrapper, with their test enable on ``scan_en``.
 Signals cross between ``clk`` and ``pclk`` only through the request FIFO, the
 response synchronizers, the ``sync_bit`` toggles and levels, and the reset
@@ -1483,7 +1484,86 @@ described under Chain order below.
      - 1
      - the top's ``pclk`` flops
 
-Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+Shift runs at 100 MHz on both clocks with ``test_mode`` at 1.
+
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` falls between the last shift edge and the capture edge, and rises
+again after the capture edge. Both edges reach every scan flop's scan enable
+and every clock gate's test enable at both levels, so the ``shift`` mode
+leaves ``scan_en`` free and times it from its port. ``test_mode``, ``rst_n``
+and ``presetn`` stay at 1 by case analysis. At the top ``scan_en`` reaches
+flops of both ``clk`` and ``pclk``, so the port is budgeted against each clock
+with the same figures, from the mean arrival of that clock at the top's
+registers. The partition sees ``clk`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget against
+     - Input delay, max
+     - Input delay, min
+   * - Top
+     - ``clk`` and ``pclk``
+     - 10 ps
+     - 0 ps
+   * - Partition
+     - ``clk``
+     - 4.5 ns
+     - 0 ps
+
+A path from the ``pclk`` budget to a ``clk`` register, or from the ``clk``
+budget to a ``pclk`` register, runs between the clocks and falls under the
+909 ps bound between them. The bound counts the launching clock's mean arrival,
+from which the budget starts, but no latency of the capturing clock. The
+longest such path runs under ``pclk``'s budget into a partition. At SS the
+bound is shared as follows, with the figures of the release 1.3 base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the 909 ps bound
+     - At SS
+   * - Mean arrival of ``pclk`` at the top's registers
+     - 163 ps
+   * - Setup time at a scan flop's scan enable
+     - 46 ps
+   * - Budget
+     - 10 ps
+   * - Longest flat ``scan_en`` path, from the top's port to the last scan enable
+     - 690 ps at most, 666 ps in the base
+
+The flat path must meet this with the flat setup margin of 15 ps. ``scan_en``
+enters both levels on M5 at the middle of the north edge, 4 um west of the
+clock, so that its tree reaches the four partitions and both sides of each
+partition from the middle. In the base the top's part of the path took 497 ps,
+of which about 260 ps is hold delay that the partitions' ``scan_en`` hold arcs
+ask for at FF, and each partition's own part 169 ps. The layout repairs the
+top's tree to a budget of 50 ps against both clocks and the partition's to a
+delay of 550 ps from its clock, which keeps the margin once hold repair has
+padded the tree. Against the registers of its own clock the budget has the
+whole 10 ns shift period.
+
+Hold is checked at every register against the budget of the register's own
+clock, with a minimum delay of 0. The top judges the partition's part of the
+path through the ``scan_en`` setup and hold arcs of the partition's timing
+view, and flat timing judges the whole path.
+
+``clk`` and ``pclk`` stay asynchronous in ``shift``. Shift itself crosses no
+clock, because every chain holds one clock. The following stays untimed:
+
+- In a capture cycle, paths between ``clk`` and ``pclk`` registers through the
+  request FIFO, the response path, the crossing reset handshake, the interrupt
+  toggles and the core reset stage keep only the 909 ps bound and have no hold
+  check, as in ``func``. Pulse one clock in each capture cycle, or treat the
+  values that the crossing's first synchronizer stages and its qualified data
+  registers capture as unknown.
+- The hold of a ``scan_en`` path from one clock's budget to the other clock's
+  registers.
+- Changes of ``test_mode``, ``rst_n`` and ``presetn``, which are constant in
+  ``shift``.
 
 Chain order
 ~~~~~~~~~~~
