@@ -37,3 +37,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The change description touches 22 nets: nine new ones, eleven of the base and two spare tie nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 22

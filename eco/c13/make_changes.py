@@ -135,8 +135,8 @@ print(f"test_mode nets on a macro pin: {sorted(on_macro)}")
 high |= on_macro
 tm_true = [net for net in tm_true if net not in high and net in n.drivers]
 tm_inverted = [net for net in tm_inverted if net not in high]
-if not tm_inverted or not tm_true:
-    fail("no test_mode net without wire above M4")
+if not tm_inverted:
+    fail("no inverted test_mode net without wire above M4")
 
 # Loads of clk_request_n into the core side, in either polarity
 core_side = {f"{X}.clk_in_reset", f"{X}.clk_ready"}
@@ -308,9 +308,10 @@ def move(role, old):
 
 
 lines += ["# C13 test-mode crossing reset on spare cells",
-          "# Nets of the routed base are found by function with scripts/eco_trace.py. Each gate takes the spare",
-          "# of the two APB clusters that keeps the touched nets shortest, and the test-mode terms are built",
-          "# on the polarities that the base's flops and gates give.", ""]
+          "# Written by eco/c13/make_changes.py from the routed base's netlist and DEF, which finds each net by",
+          "# its function with scripts/eco_trace.py. Each gate takes the spare of the two APB clusters that",
+          "# keeps the touched nets shortest, and the test-mode terms are built on the polarities that the",
+          "# base's flops and gates give.", ""]
 lines.append("# Bring test_mode to the clusters")
 gate("test_mode")
 lines += ["", "# Take the core side into reset on an APB-side phase in test mode"]

@@ -22,6 +22,15 @@ save_stage [file join $block_dir 2_2_scan_stitch.odb]
 # Sign-off asks for a buffer between every switching port and the logic behind it.
 buffer_ports
 
+# Keep each port's net to its buffer
+# Setup repair may otherwise split a port's net and leave a gate on the port itself, as it did to
+# rst_n once scan_en was timed. The clock nets are left to the tree builder.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} continue
+  $net setDoNotTouch 1
+}
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
