@@ -220,14 +220,15 @@ $(foreach block,plane_decoder compositor,$(eval $(call picture_rules,$(block))))
 pictures: $(PICTURES)/plane_decoder.png $(PICTURES)/compositor.png
 .PHONY: pictures
 
-# Pictures committed with the documents, drawn smaller from the same layouts
+# Pictures committed with the documents, drawn smaller from the released layouts
 DOC_PICTURE_WIDTH_plane_decoder := 400
 DOC_PICTURE_WIDTH_compositor := 900
 doc-pictures:
 	for block in plane_decoder compositor; do \
 	  lefs="$(MACRO_LEFS_plane_decoder)"; [ $$block = compositor ] && lefs="$(MACRO_LEFS_compositor)"; \
 	  width=$(DOC_PICTURE_WIDTH_plane_decoder); [ $$block = compositor ] && width=$(DOC_PICTURE_WIDTH_compositor); \
-	  PICTURE_DEF=$(BUILD)/$$block/final.def PICTURE_PNG=doc/pictures/$$block.png PICTURE_WIDTH=$$width \
+	  def=$(FINAL_DEF_plane_decoder); [ $$block = compositor ] && def=$(FINAL_DEF_compositor); \
+	  PICTURE_DEF=$$def PICTURE_PNG=doc/pictures/$$block.png PICTURE_WIDTH=$$width \
 	    PICTURE_LEFS="$$lefs" QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl; \
 	done
 .PHONY: doc-pictures
