@@ -32,8 +32,9 @@ Where the cone fits more than one class, the first of 4, 3, 1 or 2, 5 is taken (
 precedence"). A boundary pin decides class 4 even when the cone also reaches a register,
 because its budget is set outside the level. A clock gate's ENA pin is an endpoint of no class:
 a cone that also reaches one counts as decided by precedence, and a buffer that reaches only
-gate enables, or that fits no class for any other reason, stops the script. No sixth class
-remains.
+gate enables, or that fits no class for any other reason, stops the script. A scan enable pin
+(SE of a scan flop or a clock gate) is an endpoint of no class as well. Its tree starts at the
+scan_en port, so its hold buffers fall in class 4. No sixth class remains.
 
 Repaired delay is the buffer's own A to Y delay in the min analysis at FF on the routed
 database with its SPEF, the mean of the rising and the falling arc. Power is the buffer's
@@ -537,6 +538,8 @@ class Level:
                 leaves.add(("partition input", instance, pin))
             elif kind == "gate" and pin == "ENA":
                 leaves.add(("gate enable", instance))
+            elif kind in ("scan", "gate") and pin == "SE":
+                leaves.add(("scan enable", instance))
             else:
                 leaves.add(("other", f"{instance}/{pin} ({self.netlist.instances[instance][0]})"))
         return leaves, children
@@ -636,7 +639,7 @@ class Level:
             raise NetlistError(f"{self.name}: hold buffer {instance} fits no class: endpoints "
                                f"{sorted(end_kinds)}, startpoints {sorted(start_kinds) or 'none'}")
         chosen = next(number for number in PRECEDENCE if number in candidates)
-        also = ["gate enable"] if "gate enable" in end_kinds else []
+        also = [kind for kind in ("gate enable", "scan enable") if kind in end_kinds]
         return {
             "instance": instance,
             "master": master,
