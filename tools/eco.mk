@@ -75,7 +75,7 @@ eco-bench-base: $(BUILD)/eco/$(ECO)/stamps/src.done $(ECO_TEST_FIRST)
 # clocks and resets go unchecked.
 ECO_EQUIVALENCE := $(ECO_CHECKS)/equivalence
 ECO_FROZEN_NETLIST := $(BUILD)/eco/$(ECO)/synth_frozen/compositor.v
-ECO_EQ_LIBS = $(EQ_LIBS) $(LIBS_compositor)
+ECO_EQ_LIBS = $(abspath $(EQ_LIBS) $(LIBS_compositor))
 
 # Prove a patched netlist against the frozen one: folder, patched netlist
 define eco_equivalence
