@@ -6,19 +6,39 @@ compositor,bench_pixels_per_kcycle_200_end_ns,17368
 compositor,bench_pixels_per_kcycle_200_start_ns,5845
 compositor,bench_pixels_per_kcycle_end_ns,20385
 compositor,bench_pixels_per_kcycle_start_ns,5492
-compositor,cell_area_um2,4968.97
+compositor,cell_area_um2,5028.76
 compositor,core_area_um2,38769.9
 compositor,die_area_um2,170099
-compositor,excepted_endpoints,428
-compositor,exceptions,17
-compositor,hold_slack_ns,0.0097
+compositor,excepted_endpoints,15172
+compositor,exceptions,16
+compositor,hold_slack_ns,0.009599
 compositor,max_delays_ns,0.909
 compositor,period_ns,0.909
-compositor,power_mw,172.543
-compositor,setup_slack_ns,0.084288
-compositor,synth_cells,24706
-compositor,timed_endpoints,31560
-compositor,wire_length_um,361939
+compositor,power_mw,171.562
+compositor,setup_slack_ns,0.037937
+compositor,synth_cells,24520
+compositor,timed_endpoints,38932
+compositor,wire_length_um,359144
+compositor-eco,bench_cycles,23122
+compositor-eco,bench_pixels_per_kcycle,1000
+compositor-eco,bench_pixels_per_kcycle_200,969
+compositor-eco,bench_pixels_per_kcycle_200_end_ns,17368
+compositor-eco,bench_pixels_per_kcycle_200_start_ns,5845
+compositor-eco,bench_pixels_per_kcycle_end_ns,20385
+compositor-eco,bench_pixels_per_kcycle_start_ns,5492
+compositor-eco,cell_area_um2,5028.76
+compositor-eco,core_area_um2,38769.9
+compositor-eco,die_area_um2,170099
+compositor-eco,excepted_endpoints,15172
+compositor-eco,exceptions,16
+compositor-eco,hold_slack_ns,0.009599
+compositor-eco,max_delays_ns,0.909
+compositor-eco,period_ns,0.909
+compositor-eco,power_mw,171.562
+compositor-eco,setup_slack_ns,0.037937
+compositor-eco,synth_cells,24436
+compositor-eco,timed_endpoints,38932
+compositor-eco,wire_length_um,359265
 plane_decoder,bench_cycles,23122
 plane_decoder,bench_pixels_per_kcycle,1000
 plane_decoder,bench_pixels_per_kcycle_200,969
@@ -26,15 +46,15 @@ plane_decoder,bench_pixels_per_kcycle_200_end_ns,17368
 plane_decoder,bench_pixels_per_kcycle_200_start_ns,5845
 plane_decoder,bench_pixels_per_kcycle_end_ns,20385
 plane_decoder,bench_pixels_per_kcycle_start_ns,5492
-plane_decoder,cell_area_um2,4817.67
+plane_decoder,cell_area_um2,4915.41
 plane_decoder,core_area_um2,31072.4
 plane_decoder,die_area_um2,31072.4
 plane_decoder,excepted_endpoints,0
-plane_decoder,exceptions,4
-plane_decoder,hold_slack_ns,0.010582
+plane_decoder,exceptions,3
+plane_decoder,hold_slack_ns,0.009612
 plane_decoder,period_ns,0.909
-plane_decoder,power_mw,35.832
-plane_decoder,setup_slack_ns,0.065844
+plane_decoder,power_mw,35.7255
+plane_decoder,setup_slack_ns,0.048286
 plane_decoder,synth_cells,26318
-plane_decoder,timed_endpoints,31466
-plane_decoder,wire_length_um,286593
+plane_decoder,timed_endpoints,38758
+plane_decoder,wire_length_um,281401
