@@ -58,3 +58,13 @@ ci_trial_f418b2d,2026-12-21,f418b2d,plane_decoder,ci,,,,,,,fresh clone and empty
 plane_decoder_release_1_2,2026-12-22,e390c75,plane_decoder,signoff,65.8,0,10.6,0,0,4818,clean clone and empty build: SIGNOFF PASS with --release (29 passed); record 21 of 21; 35.83 mW; idle 1.843 mW; 52.14% utilization; 742 hold buffers
 compositor_release_1_2,2026-12-22,e390c75,compositor,signoff,84.3,0,9.7,0,0,4969,clean clone and empty build: SIGNOFF PASS with --release (30 passed); record 22 of 22; 172.54 mW; idle 2.245 mW over the 2.21 mW bound; own checks 20 of 20; 2029 hold buffers; whole run 93 min
 ci_trial_a1cf9bd,2026-12-22,a1cf9bd,plane_decoder,ci,,,,,,,fresh clone and empty HOME on all 15 cores: 20 passed 0 failed in 695 s
+plane_decoder_spares,2026-12-22,c0615fb,plane_decoder,final,62.58,0,10.50,,,4812,spares only: 16 clusters 160 cells 15.86 um2; 52.1% at the final stage
+compositor_spares,2026-12-22,c0615fb,compositor,final,42.96,0,9.76,,,5048,spares only: 14 clusters 140 cells 13.88 um2
+plane_decoder_scan_en_600,2026-12-22,9123418,plane_decoder,final,21.49,0,9.38,,,4922,scan_en budget 600 ps in the layout and pin at the north-west: 52.5%; flat scan_en setup -11.1 ps with a 50 ps port budget
+plane_decoder_scan_en_550,2026-12-22,521c83a,plane_decoder,final,47.75,0,10.42,,,4915,scan_en pin beside the clock and budget 550 ps: 52.45%; flat scan_en -16.3 ps with 50 ps and +23.7 ps with 10 ps
+plane_decoder_recover_38,2026-12-22,521c83a,plane_decoder,final,47.80,0,10.43,,,4915,area recovery at 38 ps in a scratch build at 4 threads: no area recovered; not kept
+compositor_port_nets,2026-12-22,bfed591,compositor,final,27.64,0,9.75,,,5016,port nets dont_touch: electrical passes (rst_n had a gate on the port before)
+compositor_eco_c13,2026-12-22,fc4bee2,compositor,eco,,,,,0,5016,C13 on 9 spares: 22 nets touched and rerouted; no cell moved; M5 to M9 unchanged; equivalent to the patched synthesis; two runs gave the same DEF
+plane_decoder_record_1_3,2026-12-22,0afabf3,plane_decoder,signoff,48.3,0,9.6,0,0,4915,record run: SIGNOFF PASS (28 passed); 35.73 mW
+compositor_record_1_3,2026-12-22,0afabf3,compositor,signoff,37.9,0,9.6,0,0,5029,record run with --only (bench size placement exceptions constrained slack power routing); power again after the partition's full run: 171.56 mW
+compositor_eco_record_1_3,2026-12-22,0afabf3,compositor,signoff,37.9,0,9.6,0,0,5029,record run of the ECO configuration as the base's: 171.56 mW
