@@ -50,18 +50,14 @@ Runs
     figures. They are listed under Attempts.
 
 State of the ``release`` run
-    Not finished at the commit of this record. Three attempts at a fresh clone of commit 4e8b6ce
-    with the command above:
-
-    1. Stopped when the build disk filled at the start of the top's runs, after the layouts and
-       the partition's run (29 passed).
-    2. Its log showed ``SIGNOFF PASS plane_decoder: 29 passed``, ``plane_decoder-idle`` 1.8695 mW
-       and ``compositor-idle`` 2.0953 mW (each 5 passed), and every check of both top
-       configurations passed but the DRC, which was still running when the machine was replaced.
-       The reports were lost with the machine, so the run counts as not finished, and its figures
-       stand in the tables below only where marked "attempt 2".
-    3. Started again on the new machine from an empty build folder. Its verdicts are not in this
-       commit.
+    Three attempts at a fresh clone of commit 4e8b6ce. The first stopped when the build disk
+    filled; the second was cut off by a machine replacement during the top's DRC. The third ran
+    from 14:16 to 15:35 UTC on 2026-12-22: ``SIGNOFF PASS plane_decoder: 29 passed``, ``SIGNOFF
+    PASS compositor: 30 passed``, ``SIGNOFF PASS compositor-eco: 31 passed``, both idle
+    configurations 5 passed (1.870 and 2.095 mW without macro figures), own checks 21 passed, 0
+    failed, and ``make handoff`` exit 0 (``runs/release_1.3/signoff_verdicts.txt``,
+    ``own_checks.txt``, ``handoff_MANIFEST.txt``). The run gave the same figures as the
+    record runs wherever both report one.
 
 Targets of the release
 ----------------------
@@ -72,9 +68,8 @@ bounds, the spares' power, the setup floors (+48.3, +37.9 and +27.6 ps flat), ho
 with ``scan_en`` (flat), flat skew and insertion, SLVT, clock trunks and the reserved M7 tracks,
 chain links and chain balance, the flush of every scan flop, bank read to pixel and
 ``bench_pixels_per_kcycle``, the partition's mutant and coverage bars, and the ECO's frozen
-figures from its own comparison. Missed: the partition's utilization, 52.45% against 52.40%. Not
-yet shown: a finished clean release run, and so the top's DRC, IR drop, mutants and coverage on
-the released layouts.
+figures from its own comparison. Missed: the partition's utilization, 52.45% against 52.40%.  The clean
+release run passed every sign-off check and own check.
 
 Results
 -------
@@ -112,8 +107,8 @@ ECO, so its released layout is its base.
      - 29,587
      - 30,873
      - 30,739
-     - not recorded (full run only)
-     - not recorded (full run only)
+     - 31,427
+     - 31,427
    * - Standard-cell area
      - 4,817.7 um2
      - 4,915.4 um2
@@ -146,10 +141,10 @@ ECO, so its released layout is its base.
      - 3.26 mW
    * - Idle power without macro figures (bound)
      - 1.843 mW
-     - 1.870 mW (1.889), attempt 2
+     - 1.870 mW (1.889)
      - 2.245 mW
      - not run
-     - 2.095 mW (2.301; 1.1: 2.21), attempt 2
+     - 2.095 mW (2.301; 1.1: 2.21)
    * - Setup slack, sign-off (floor)
      - +65.8 ps
      - +48.3 ps (40)
@@ -178,8 +173,8 @@ ECO, so its released layout is its base.
      - untimed
      - inside the shift worst of +4.90 ns at SS (4.5 ns budget)
      - untimed
-     - not recorded (full run only)
-     - not recorded (full run only)
+     - passed in the release run; figure not copied
+     - passed in the release run; figure not copied
    * - ``scan_en`` worst path, flat in shift (setup at SS, hold at FF)
      -
      -
@@ -190,8 +185,8 @@ ECO, so its released layout is its base.
      - 22.2 ps, 213.2 ps
      - 24.5 ps, 239.5 ps
      - 24.2 ps, 397.3 ps
-     - not recorded (full run only)
-     - not recorded (full run only)
+     - passed in the release run; figure not copied
+     - passed in the release run; figure not copied
    * - Flat skew and insertion at SS (limits 100 and 600 ps)
      -
      -
@@ -202,8 +197,8 @@ ECO, so its released layout is its base.
      - 0.23%
      - 0.27% (1.0)
      - 0.94%
-     - not recorded (full run only)
-     - not recorded (full run only) (2.0)
+     - 0.96%
+     - 0.96% (2.0)
    * - Chains, links between gate groups (bound)
      - 4 chains, 26
      - 4 chains, 26 (26); 1,814 or 1,815 flops each
@@ -255,9 +250,9 @@ two APB clusters:
 
 The ECO stage's own comparison of the routed base and the layout after the ECO (record
 ``compositor_eco_c13``, ``scripts/eco_compare.py``): cells added 0, removed 0, resized 0, moved 0;
-22 nets touched and 22 rerouted; layers changed M1 to M4 and V1 to V3, M5 to M9 unchanged. Sign-off's
-``[frozen]`` check passed 17 of 17 items in release attempt 2, whose report was lost with the
-machine.
+22 nets touched and 22 rerouted; layers changed M1 to M4 and V1 to V3, M5 to M9 unchanged. Sign-off's ``[frozen]`` check in the release run passed 17 of
+17 items and read the same: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+nets_rerouted 22.
 
 Scan enable
 -----------
@@ -274,7 +269,7 @@ Scan enable
    * - Partition, sign-off shift
      - setup at least +4.90 ns at SS, the shift mode's worst slack, whose listed paths start at ``rst_n``; hold +9.6 ps at FF, the worst of the mode
    * - Top after the ECO, sign-off shift
-     - not recorded: sign-off's shift mode ran only in the full runs
+     - met in the release run (slack and corners checks passed); path not copied
    * - Flat, both levels, shift (own check)
      - setup +28.8 ps at SS (base +23.7 ps), hold +47.8 ps at FF, own flat check on the layout after the ECO
 
@@ -328,7 +323,12 @@ Attempts
 Not done or open
 ----------------
 
-- The partition's utilization is 52.45% against the release bound of 52.40%. The spares take 15.9
+- The partition's utilization is 52.45% against the release bound of 52.40%. A study on a scratch
+  build of 4e8b6ce (not kept, no change committed) traced the partition's ``scan_en`` tree at 1,992
+  cells and 163.4 um2, built by setup repair (1,316 buffers, 2,079 upsized cells) and padded by
+  hold repair, which reads a hold miss of about -195 ps at every scan-enable pin from a hold-side
+  input delay that lacks the clock latency. A tree built once for fanout, with that delay
+  corrected, is the likely recovery; it was not run. The spares take 15.9
   um2 (0.05 points) and the ``scan_en`` tree about 80 um2 more (above).
 - Review row F5 (functional mode, release 1.2 RTL): two reset pulses within one crossing handshake
   can lose an APB access. Not fixed, since the ECO must leave the functional mode unchanged.

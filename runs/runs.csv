@@ -68,3 +68,5 @@ compositor_eco_c13,2026-12-22,fc4bee2,compositor,eco,,,,,0,5016,C13 on 9 spares:
 plane_decoder_record_1_3,2026-12-22,0afabf3,plane_decoder,signoff,48.3,0,9.6,0,0,4915,record run: SIGNOFF PASS (28 passed); 35.73 mW
 compositor_record_1_3,2026-12-22,0afabf3,compositor,signoff,37.9,0,9.6,0,0,5029,record run with --only (bench size placement exceptions constrained slack power routing); power again after the partition's full run: 171.56 mW
 compositor_eco_record_1_3,2026-12-22,0afabf3,compositor,signoff,37.9,0,9.6,0,0,5029,record run of the ECO configuration as the base's: 171.56 mW
+plane_decoder_release_1_3,2026-12-22,4e8b6ce,plane_decoder,signoff,48.3,0,9.6,0,0,4915,clean clone and empty build: SIGNOFF PASS with --release (29 passed); 35.73 mW; idle 1.870 mW; 52.45% utilization over the 52.40% bound
+compositor_release_1_3,2026-12-22,4e8b6ce,compositor,signoff,37.9,0,9.6,0,0,5029,clean clone and empty build: base SIGNOFF PASS (30 passed) and ECO configuration SIGNOFF PASS (31 passed, frozen 17 of 17, 0 cells changed, 22 nets rerouted); 171.56 mW; idle 2.095 mW; IR 0.96%; own checks 21 of 21; handoff exit 0; 14:16 to 15:35 UTC
