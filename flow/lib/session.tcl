@@ -5,6 +5,11 @@
 # Layout sessions lift that case, so that repair sees the tree and shift paths get hold repair.
 # scan_en then takes the level's budget against each clock that it reaches, so that setup repair
 # builds its tree for the shift mode's bound rather than for slew alone.
+# Reading the constraints again keeps the delays that an earlier read set, and a session reads
+# them once before it knows the tree, when the delays count from the ideal clock edge. The first
+# clock's scan_en delays therefore replace all earlier ones, and only a further clock's are added.
+# Added to the stale ones, the minimum still counted from the ideal edge, which showed scan_en about
+# 200 ps early at every scan-enable pin and made hold repair pad its tree.
 # Chain inputs that the functional constraints tie get the shift mode's delay of 0 from the mean
 # arrival of their clock, so that their ports get buffers and their hold is repaired. Inputs with a
 # hold margin of their own get a minimum delay that much below 0.
@@ -12,9 +17,12 @@ proc read_constraints {} {
   read_sdc $::sdc_file
   set enable [get_ports -quiet scan_en]
   if {[llength $enable]} { unset_case_analysis $enable }
+  set add {}
   foreach {clock delay} $::scan_enable_delays {
-    set_input_delay {*}[at_mean_arrival $clock] -max $delay -add_delay $enable
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $enable
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -min 0 {*}$add $enable
+    set_input_delay {*}$reference -max $delay {*}$add $enable
+    set add -add_delay
   }
   foreach {clock names} $::tied_chain_inputs {
     set inputs [get_ports $names]
