@@ -77,8 +77,10 @@ proc save_stage {path} {
 # The hold buffers are barred with the other narrow cells, so that no other repair picks them. They
 # give about one and a half times the delay of a buffer per unit of area, so hold repair alone may
 # use them, from the level's list.
+# Hold repair keeps the setup margin that setup repair left: without it, padding an input's path
+# for hold at the fast corner took the slow corner's setup slack below the margin.
 proc repair_hold {margin} {
   if {[llength $::hold_cells]} { unset_dont_use $::hold_cells }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -setup_margin $::setup_margin
   if {[llength $::hold_cells]} { set_dont_use $::hold_cells }
 }
