@@ -1519,7 +1519,8 @@ budget to a ``pclk`` register, runs between the clocks and falls under the
 909 ps bound between them. The bound counts the launching clock's mean arrival,
 from which the budget starts, but no latency of the capturing clock. The
 longest such path runs under ``pclk``'s budget into a partition. At SS the
-bound is shared as follows, with the figures of the release 1.3 base.
+bound is shared as follows, with the figures of the release 1.3 base (its
+second candidate, commit 70a6be1, from the flat timing check of its release run).
 
 .. list-table::
    :header-rows: 1
@@ -1529,18 +1530,20 @@ bound is shared as follows, with the figures of the release 1.3 base.
    * - Mean arrival of ``pclk`` at the top's registers
      - 163 ps
    * - Setup time at a scan flop's scan enable
-     - 46 ps
+     - 46 ps at most, 40 ps on the longest path
    * - Budget
      - 10 ps
    * - Longest flat ``scan_en`` path, from the top's port to the last scan enable
-     - 690 ps at most, 666 ps in the base
+     - 690 ps at most, 500 ps in the base (335 ps at the top, 165 ps in the
+       partition; the first candidate's base took 666 ps)
 
 The flat path must meet this with the flat setup margin of 15 ps. ``scan_en``
 enters both levels on M5 at the middle of the north edge, 4 um west of the
 clock, so that its tree reaches the four partitions and both sides of each
-partition from the middle. In the base the top's part of the path took 497 ps,
-of which about 260 ps is hold delay that the partitions' ``scan_en`` hold arcs
-ask for at FF, and each partition's own part 169 ps. The layout repairs the
+partition from the middle. In the first candidate's base the top's part of the
+path took 497 ps, of which about 260 ps was hold delay, most of it answering
+false hold misses of the layout sessions' stale ``scan_en`` delays, which the
+second candidate removed. The layout repairs the
 top's tree to a budget of 50 ps against both clocks and the partition's to a
 delay of 550 ps from its clock, which keeps the margin once hold repair has
 padded the tree. Against the registers of its own clock the budget has the
