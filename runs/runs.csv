@@ -70,3 +70,7 @@ compositor_record_1_3,2026-12-22,0afabf3,compositor,signoff,37.9,0,9.6,0,0,5029,
 compositor_eco_record_1_3,2026-12-22,0afabf3,compositor,signoff,37.9,0,9.6,0,0,5029,record run of the ECO configuration as the base's: 171.56 mW
 plane_decoder_release_1_3,2026-12-22,4e8b6ce,plane_decoder,signoff,48.3,0,9.6,0,0,4915,clean clone and empty build: SIGNOFF PASS with --release (29 passed); 35.73 mW; idle 1.870 mW; 52.45% utilization over the 52.40% bound
 compositor_release_1_3,2026-12-22,4e8b6ce,compositor,signoff,37.9,0,9.6,0,0,5029,clean clone and empty build: base SIGNOFF PASS (30 passed) and ECO configuration SIGNOFF PASS (31 passed, frozen 17 of 17, 0 cells changed, 22 nets rerouted); 171.56 mW; idle 2.095 mW; IR 0.96%; own checks 21 of 21; handoff exit 0; 14:16 to 15:35 UTC
+plane_decoder_scan_en_delays,2026-12-22,374c692,plane_decoder,signoff,31.2,0,8.7,0,0,4898,working build at 8 threads: stale scan_en delays replaced; 52.39% utilization; SIGNOFF PASS but setup under the 40 ps floor (feed_data[8] padded for hold)
+plane_decoder_hold_setup_margin,2026-12-22,443a9c9,plane_decoder,signoff,49.8,0,8.7,0,0,4897,working build at 8 threads: hold repair keeps the setup margin; SIGNOFF PASS; 35.68 mW; 52.39% utilization
+plane_decoder_release_1_3b,2026-12-22,70a6be1,plane_decoder,signoff,49.8,0,8.7,0,0,4897,clean clone and empty build: SIGNOFF PASS with --release (29 passed); 35.68 mW; idle 1.864 mW; 52.39% utilization
+compositor_release_1_3b,2026-12-22,70a6be1,compositor,signoff,50.4,0,9.3,0,0,4965,clean clone and empty build: base and ECO configurations pass every check but record (wire length 350570 um against the first candidate's 359144); 171.99 mW; idle 2.477 mW over the 2.301 mW bound; 1659 hold buffers; own checks 20 of 21 (one trunk net); handoff exit 0; 18:41 to 19:54 UTC
