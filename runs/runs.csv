@@ -17,8 +17,8 @@ plane_decoder_signoff_1,2026-12-20,3ae5829,plane_decoder,signoff,87.2,0,5.1,0,0,
 plane_decoder_signoff_2,2026-12-20,cf53a3d,plane_decoder,signoff,77.1,0,7.4,0,0,4782,whole run with --record: SIGNOFF PASS; IR drop 0.46%
 plane_decoder_signoff_3,2026-12-20,c1eb04f,plane_decoder,signoff,77.8,0,7.9,0,0,4835,whole run with --record on the new RTL: SIGNOFF PASS; IR drop 0.58%
 compositor_signoff_1,2026-12-20,ca980db,compositor,signoff,,,,0,,5080,whole run stopped in DRC; crossings rtl gatesim fail; ir error: bumps on no M9 strap
-plane_decoder_lanes_2,2026-12-20,c1eb04f,plane_decoder,synthesis,-52.3,-9179.9,,,,14733,LANES 2: 24299 cells (synthesis estimate, before repair)
-plane_decoder_lanes_4,2026-12-20,c1eb04f,plane_decoder,synthesis,-83.9,-2529.8,,,,14953,LANES 4: 26371 cells; chosen, nearer 26000
+plane_decoder_lanes_2,2026-12-20,c1eb04f,plane_decoder,synthesis,-52.3,-9179.9,,,,14733,"LANES 2: 24299 cells (synthesis estimate, before repair)"
+plane_decoder_lanes_4,2026-12-20,c1eb04f,plane_decoder,synthesis,-83.9,-2529.8,,,,14953,"LANES 4: 26371 cells; chosen, nearer 26000"
 compositor_round2,2026-12-20,317532d,compositor,route,69.0,0,8.2,0,0,,trunk nets on M6-M7; a third of M7 reserved; M8 every 6 um; crossings still fail (reset)
 compositor_grid_under_bumps,2026-12-20,c1eb04f,compositor,signoff ir,,,,0,0,,M9 under the bumps; M8 every 6 um; M7 VSS restored: IR 2.55% VDD 3.13% VSS
 compositor_grid_m9_dense,2026-12-20,317532d,compositor,signoff ir,,,,0,0,,M9 alternating every 5 um: IR 2.38% VDD 2.85% VSS
@@ -29,7 +29,7 @@ plane_decoder_signoff_4,2026-12-21,c8a157d,plane_decoder,signoff,77.8,0,7.9,0,0,
 compositor_signoff_3,2026-12-21,c8a157d,compositor,signoff,50.4,0,7.5,0,0,4951,whole run with --record: SIGNOFF PASS; IR 1.45% VDD 1.67% VSS
 plane_decoder_signoff_5,2026-12-21,edb5384,plane_decoder,signoff,77.8,0,7.9,0,0,4835,whole run with the test-mode bench case: SIGNOFF PASS; branches 208 of 208
 compositor_signoff_4,2026-12-21,edb5384,compositor,signoff,50.4,0,7.5,0,0,4951,whole run started with the partition's: levels failed (partition report absent at start); power 45.9 mW without the partitions
-compositor_signoff_5,2026-12-21,edb5384,compositor,signoff,50.4,0,7.5,0,0,4951,whole run alone after the partition's, with --record: SIGNOFF PASS; mutants 27/30 and 19/20; branches 453 of 453
+compositor_signoff_5,2026-12-21,edb5384,compositor,signoff,50.4,0,7.5,0,0,4951,"whole run alone after the partition's, with --record: SIGNOFF PASS; mutants 27/30 and 19/20; branches 453 of 453"
 compositor_unit_cells,2026-12-21,c4d117e,compositor,synthesis,-86.0,-2230.2,,,,68091,every module kept and optimised across: 21409 cells and 7276 registers as the flat netlist; split by unit in the specification
 plane_decoder_closure,2026-12-21,786ef1e,plane_decoder,signoff,77.8,0,7.9,0,0,4835,clean clone and empty build: SIGNOFF PASS with --release; layout 2 min; sign-off 22 min; record 21 of 21
 compositor_closure,2026-12-21,786ef1e,compositor,signoff,50.4,0,7.5,0,0,4951,clean clone and empty build: SIGNOFF PASS with --release; layout 4 min; sign-off 58 min; own checks 18 of 18 in 6 min; record 22 of 22
@@ -69,7 +69,7 @@ plane_decoder_record_1_3,2026-12-22,0afabf3,plane_decoder,signoff,48.3,0,9.6,0,0
 compositor_record_1_3,2026-12-22,0afabf3,compositor,signoff,37.9,0,9.6,0,0,5029,record run with --only (bench size placement exceptions constrained slack power routing); power again after the partition's full run: 171.56 mW
 compositor_eco_record_1_3,2026-12-22,0afabf3,compositor,signoff,37.9,0,9.6,0,0,5029,record run of the ECO configuration as the base's: 171.56 mW
 plane_decoder_release_1_3,2026-12-22,4e8b6ce,plane_decoder,signoff,48.3,0,9.6,0,0,4915,clean clone and empty build: SIGNOFF PASS with --release (29 passed); 35.73 mW; idle 1.870 mW; 52.45% utilization over the 52.40% bound
-compositor_release_1_3,2026-12-22,4e8b6ce,compositor,signoff,37.9,0,9.6,0,0,5029,clean clone and empty build: base SIGNOFF PASS (30 passed) and ECO configuration SIGNOFF PASS (31 passed, frozen 17 of 17, 0 cells changed, 22 nets rerouted); 171.56 mW; idle 2.095 mW; IR 0.96%; own checks 21 of 21; handoff exit 0; 14:16 to 15:35 UTC
+compositor_release_1_3,2026-12-22,4e8b6ce,compositor,signoff,37.9,0,9.6,0,0,5029,"clean clone and empty build: base SIGNOFF PASS (30 passed) and ECO configuration SIGNOFF PASS (31 passed, frozen 17 of 17, 0 cells changed, 22 nets rerouted); 171.56 mW; idle 2.095 mW; IR 0.96%; own checks 21 of 21; handoff exit 0; 14:16 to 15:35 UTC"
 plane_decoder_scan_en_delays,2026-12-22,374c692,plane_decoder,signoff,31.2,0,8.7,0,0,4898,working build at 8 threads: stale scan_en delays replaced; 52.39% utilization; SIGNOFF PASS but setup under the 40 ps floor (feed_data[8] padded for hold)
 plane_decoder_hold_setup_margin,2026-12-22,443a9c9,plane_decoder,signoff,49.8,0,8.7,0,0,4897,working build at 8 threads: hold repair keeps the setup margin; SIGNOFF PASS; 35.68 mW; 52.39% utilization
 plane_decoder_release_1_3b,2026-12-22,70a6be1,plane_decoder,signoff,49.8,0,8.7,0,0,4897,clean clone and empty build: SIGNOFF PASS with --release (29 passed); 35.68 mW; idle 1.864 mW; 52.39% utilization
