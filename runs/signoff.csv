@@ -6,19 +6,19 @@ compositor,bench_pixels_per_kcycle_200_end_ns,17368
 compositor,bench_pixels_per_kcycle_200_start_ns,5845
 compositor,bench_pixels_per_kcycle_end_ns,20385
 compositor,bench_pixels_per_kcycle_start_ns,5492
-compositor,cell_area_um2,5028.76
+compositor,cell_area_um2,4964.59
 compositor,core_area_um2,38769.9
 compositor,die_area_um2,170099
 compositor,excepted_endpoints,15172
 compositor,exceptions,16
-compositor,hold_slack_ns,0.009599
+compositor,hold_slack_ns,0.009319
 compositor,max_delays_ns,0.909
 compositor,period_ns,0.909
-compositor,power_mw,171.562
-compositor,setup_slack_ns,0.037937
-compositor,synth_cells,24520
+compositor,power_mw,171.985
+compositor,setup_slack_ns,0.050361
+compositor,synth_cells,24369
 compositor,timed_endpoints,38932
-compositor,wire_length_um,359144
+compositor,wire_length_um,350570
 compositor-eco,bench_cycles,23122
 compositor-eco,bench_pixels_per_kcycle,1000
 compositor-eco,bench_pixels_per_kcycle_200,969
@@ -26,19 +26,19 @@ compositor-eco,bench_pixels_per_kcycle_200_end_ns,17368
 compositor-eco,bench_pixels_per_kcycle_200_start_ns,5845
 compositor-eco,bench_pixels_per_kcycle_end_ns,20385
 compositor-eco,bench_pixels_per_kcycle_start_ns,5492
-compositor-eco,cell_area_um2,5028.76
+compositor-eco,cell_area_um2,4964.59
 compositor-eco,core_area_um2,38769.9
 compositor-eco,die_area_um2,170099
 compositor-eco,excepted_endpoints,15172
 compositor-eco,exceptions,16
-compositor-eco,hold_slack_ns,0.009599
+compositor-eco,hold_slack_ns,0.009319
 compositor-eco,max_delays_ns,0.909
 compositor-eco,period_ns,0.909
-compositor-eco,power_mw,171.562
-compositor-eco,setup_slack_ns,0.037937
-compositor-eco,synth_cells,24436
+compositor-eco,power_mw,171.985
+compositor-eco,setup_slack_ns,0.050361
+compositor-eco,synth_cells,24660
 compositor-eco,timed_endpoints,38932
-compositor-eco,wire_length_um,359265
+compositor-eco,wire_length_um,350662
 plane_decoder,bench_cycles,23122
 plane_decoder,bench_pixels_per_kcycle,1000
 plane_decoder,bench_pixels_per_kcycle_200,969
