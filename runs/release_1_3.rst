@@ -61,7 +61,13 @@ names the first.
 
 ``record_2``
     ``signoff run --record -j 4`` on the top's base and ECO configurations in the ``release_2``
-    clone, on its layouts, side by side; see section Second candidate for their verdicts.
+    clone, on its layouts, side by side, from 20:13 to 21:15 UTC: ``SIGNOFF PASS compositor: 29
+    passed`` and ``SIGNOFF PASS compositor-eco: 30 passed`` (record not applicable), with the same
+    figures as ``release_2``. Their figures are in ``runs/signoff.csv`` from commit 8ebe769.
+
+``release_3``
+    The clean release run again, at commit 8ebe769, whose layouts and scripts are those of
+    70a6be1 and whose recorded figures are the second candidate's. RELEASE_3_STATE
 
 ``c13``
     ``make eco-bench-base`` and ``make eco-bench`` at commit 0afabf3: the patched bench's
@@ -301,11 +307,20 @@ candidate's placement (490 leaf buffers against 280, largest slew at a register 
 partitions are reached at depth 3 and the free-running flops at depths 11 to 13, with 90 buffers
 of fanout one or two between them that balance the flops against the partitions' insertion. This
 is what raises the idle clock power to 1.335 mW, and the tree's 221 trunk nets, against 123,
-include the one that misses the trunk check. The synthesized top differs from the first
+include the one that misses the trunk check. Read from the routed netlists, the new free-running
+tree serves 19 clock gates through a leaf buffer of their own (first candidate: 3) and has 57
+buffers with a single buffer behind them (first candidate: 20): each gate is balanced against the
+depth of its own gated branch, and the gated branches came out with 216 leaf buffers of fewer than
+ten sinks (first candidate: 41), so the gates asked for more different latencies. The synthesized top differs from the first
 candidate's by 151 cells, since it reads the partition's new timing views, and its placement with
-it; no setting of the tree builder changed. A fix was not tried in this session: bounding the
-tree's slew or the depth of its balancing chains would be the next runs, each judged at the
-clock tree stage on idle clock power and trunk nets before routing.
+it; no setting of the tree builder changed. One probe was run: the clock tree stage alone on the second candidate's
+placement at 2 threads, once as the flow has it and once with a slew bound of 70 ps at the
+registers (``-max_sink_slew``), which would let the leaf clusters fill as on the first
+candidate's tree. Both gave the same tree (599 buffers, 490 leaf buffers), so the slew aim is not
+what splits the clusters, and the bound was not kept. No fix was found in this session. The next runs would
+make the gated branches' depths even (fuller leaf clusters behind the gates), each judged at the
+clock tree stage on the free-running tree's buffers, idle clock power and trunk nets before
+routing.
 
 ECO
 ---
@@ -431,8 +446,8 @@ Not done or open
   the top with a stub below M6 (section Second candidate). Release 1.3 is therefore not signed
   off, and release 1.2 stays the signed-off release.
 - The top's sign-off runs of ``release_2`` failed their record check on the wire length, which was
-  recorded for the first candidate; run ``record_2`` records the second candidate's figures, and a
-  third clean release run was not made (see the README for its state).
+  recorded for the first candidate; run ``record_2`` recorded the second candidate's figures, and
+  run ``release_3`` repeats the clean release run with them.
 - The first candidate's utilization miss (52.45%) is closed by the second candidate (52.39%). The
   ``scan_en`` tree built once for fanout, which a study of the first candidate proposed, was not
   tried: correcting the delays was enough.
