@@ -67,7 +67,8 @@ names the first.
 
 ``release_3``
     The clean release run again, at commit 8ebe769, whose layouts and scripts are those of
-    70a6be1 and whose recorded figures are the second candidate's. RELEASE_3_STATE
+    70a6be1 and whose recorded figures are the second candidate's, started at 21:16 UTC
+    on 2026-12-22.
 
 ``c13``
     ``make eco-bench-base`` and ``make eco-bench`` at commit 0afabf3: the patched bench's
