@@ -67,8 +67,14 @@ names the first.
 
 ``release_3``
     The clean release run again, at commit 8ebe769, whose layouts and scripts are those of
-    70a6be1 and whose recorded figures are the second candidate's, started at 21:16 UTC
-    on 2026-12-22.
+    70a6be1 and whose recorded figures are the second candidate's, from 21:16 to 22:37 UTC on
+    2026-12-22 (``runs/release_1.3/8ebe769_signoff_verdicts.txt``,
+    ``8ebe769_compositor_eco_checks_excerpt.txt``): ``SIGNOFF PASS plane_decoder: 29 passed``,
+    ``SIGNOFF PASS compositor: 30 passed``, ``SIGNOFF PASS compositor-eco: 31 passed`` (frozen 17
+    of 17, record 22 of 22), both idle configurations 5 passed (1.864 and 2.477 mW), own checks 20
+    passed and 1 failed (``clock-trunks-compositor``, as in ``release_2``), and ``make handoff``
+    exit 0, with a package that lists the same files as ``release_2``'s. The layouts' digests
+    equal ``release_2``'s, so every figure of ``release_2`` stands for this run too.
 
 ``c13``
     ``make eco-bench-base`` and ``make eco-bench`` at commit 0afabf3: the patched bench's
@@ -85,9 +91,9 @@ names the first.
 Targets of the release
 ----------------------
 
-Every target of the issue was read against the figures of ``release_2`` below. Met: every
-sign-off check of the partition, every sign-off check of both top configurations but the record
-check (see ``record_2``), both die-area goals, the power goals, the 2.5% drift bound on workload
+Every target of the issue was read against the figures of ``release_2`` and ``release_3`` below.
+Met: ``SIGNOFF PASS`` with ``--release`` at the partition, the top's base and the top after the ECO
+in ``release_3``, both die-area goals, the power goals, the 2.5% drift bound on workload
 power at both levels and on idle power in the partition, the spares' power, the partition's
 utilization (52.39%), the setup floors (+49.8, +50.4 and +43.2 ps flat), hold in both modes with
 ``scan_en`` (flat), flat skew and insertion, SLVT, the reserved M7 tracks, chain links and chain
@@ -448,7 +454,7 @@ Not done or open
   off, and release 1.2 stays the signed-off release.
 - The top's sign-off runs of ``release_2`` failed their record check on the wire length, which was
   recorded for the first candidate; run ``record_2`` recorded the second candidate's figures, and
-  run ``release_3`` repeats the clean release run with them.
+  in run ``release_3`` all three configurations passed.
 - The first candidate's utilization miss (52.45%) is closed by the second candidate (52.39%). The
   ``scan_en`` tree built once for fanout, which a study of the first candidate proposed, was not
   tried: correcting the delays was enough.

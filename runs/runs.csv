@@ -74,3 +74,4 @@ plane_decoder_scan_en_delays,2026-12-22,374c692,plane_decoder,signoff,31.2,0,8.7
 plane_decoder_hold_setup_margin,2026-12-22,443a9c9,plane_decoder,signoff,49.8,0,8.7,0,0,4897,working build at 8 threads: hold repair keeps the setup margin; SIGNOFF PASS; 35.68 mW; 52.39% utilization
 plane_decoder_release_1_3b,2026-12-22,70a6be1,plane_decoder,signoff,49.8,0,8.7,0,0,4897,clean clone and empty build: SIGNOFF PASS with --release (29 passed); 35.68 mW; idle 1.864 mW; 52.39% utilization
 compositor_release_1_3b,2026-12-22,70a6be1,compositor,signoff,50.4,0,9.3,0,0,4965,clean clone and empty build: base and ECO configurations pass every check but record (wire length 350570 um against the first candidate's 359144); 171.99 mW; idle 2.477 mW over the 2.301 mW bound; 1659 hold buffers; own checks 20 of 21 (one trunk net); handoff exit 0; 18:41 to 19:54 UTC
+compositor_release_1_3c,2026-12-22,8ebe769,compositor,signoff,50.4,0,9.3,0,0,4965,clean clone and empty build with the second candidate's recorded figures: SIGNOFF PASS plane_decoder (29 passed); compositor (30 passed); compositor-eco (31 passed; frozen 17 of 17); layouts equal to release_2; idle 1.864 and 2.477 mW; own checks 20 of 21 (one trunk net); handoff exit 0; 21:16 to 22:37 UTC
