@@ -116,7 +116,7 @@ module compositor
 
   // Crossing
   logic              clk_side_rst_n;
-  logic              pclk_in_reset;
+  logic              pclk_cross_reset;
   logic              pclk_write_clear;
   logic              pclk_core_ready;
   logic              request_write;
@@ -490,7 +490,7 @@ module compositor
     .test_mode        (test_mode),
     .core_early_rst_n (core_early_rst_n),
     .clk_side_rst_n   (clk_side_rst_n),
-    .pclk_in_reset    (pclk_in_reset),
+    .pclk_cross_reset (pclk_cross_reset),
     .pclk_write_clear (pclk_write_clear),
     .pclk_core_ready  (pclk_core_ready)
   );
@@ -553,7 +553,7 @@ module compositor
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
     .apb_irq        (apb_irq),
-    .cross_in_reset (pclk_in_reset),
+    .cross_in_reset (pclk_cross_reset),
     .core_ready     (pclk_core_ready),
     .request_write  (request_write),
     .request_data   (request_write_data),
