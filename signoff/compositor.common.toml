@@ -45,8 +45,8 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 # APB crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_response_path.held_tag", "u_crossing_reset.pclk_in_reset", "u_crossing_reset.clk_ready", "u_irq_event_crossing.toggle", "u_reset_pipeline.stage"]
-reason = "the request FIFO's Gray pointers, the response tag, the crossing reset handshake, the core-ready flag, the interrupt toggles and the core reset stage that gates them each pass through a two-flop synchronizer"
+from = ["u_request_fifo.write_gray", "u_request_fifo.read_gray", "u_response_path.held_tag", "u_crossing_reset.pclk_in_reset", "u_crossing_reset.clk_ready", "u_irq_event_crossing.toggle"]
+reason = "the request FIFO's Gray pointers, the response tag, the crossing reset handshake, the core-ready flag and the interrupt toggles each pass through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -5,6 +5,7 @@ module apb_slave
 (
   input  logic                    pclk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
 
   // APB
   input  logic                    apb_psel,
@@ -98,8 +99,9 @@ module apb_slave
   // Complete the access one cycle after its response is known
   // An access cut off by a crossing reset ends with an error even on a tag match, because the reset value
   // of the response tag can equal the tag that was sent while the request itself was cleared from the FIFO.
+  // The port reset asserts at the first edge of an APB reset, so no access completes after that edge.
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else if (waiting) begin
@@ -135,12 +137,18 @@ module apb_slave
     if (!rst_n) begin
       irq_status <= '0;
       irq_enable <= '0;
-      apb_irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | event_set;
       if (access && apb_pwrite && is_irq_enable) begin
         irq_enable <= apb_pwdata[IRQ_SOURCES-1:0];
       end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!port_rst_n) begin
+      apb_irq <= 1'b0;
+    end else begin
       apb_irq <= |(irq_status & irq_enable);
     end
   end

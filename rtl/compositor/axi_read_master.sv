@@ -111,14 +111,11 @@ module axi_read_master
   end
 
   // Check the head burst against the plane's free return-buffer entries
-  // The flag is one cycle late, which is safe because picks are at least three cycles apart.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fits <= '0;
-    end else begin
-      for (int p = 0; p < PLANES; p++) begin
-        fits[p] <= (7'(reserved[p]) + 7'(head_len[p]) + 7'd1) <= 7'(RING_BEATS);
-      end
+  // The check reads the head as it stands, because a request written into an empty queue changes the
+  // head at the edge before the pick.
+  always_comb begin
+    for (int p = 0; p < PLANES; p++) begin
+      fits[p] = (7'(reserved[p]) + 7'(head_len[p]) + 7'd1) <= 7'(RING_BEATS);
     end
   end
 

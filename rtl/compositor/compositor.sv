@@ -55,6 +55,7 @@ module compositor
   logic              port_rst_n;
   logic              pclk_rst_sync_n;
   logic              apb_rst_n;
+  logic              apb_port_rst_n;
 
   // Partition ports
   logic [3:0]        plane_scan [PLANES];
@@ -175,6 +176,9 @@ module compositor
     .sync_rst_n (apb_rst_stage_n),
     .rst_n      (apb_rst_n)
   );
+
+  // Assert the APB port reset at the first edge, as the core ports do
+  assign apb_port_rst_n = pclk_rst_sync_n && apb_rst_n;
 
   // Plane partitions, scan chains 0 to 3 running through all four in order
   plane_decoder u_plane0 (
@@ -532,18 +536,19 @@ module compositor
   end
 
   irq_event_crossing u_irq_event_crossing (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .early_rst_n (core_early_rst_n),
-    .event_pulse (irq_event),
-    .pclk        (pclk),
-    .event_set   (irq_set)
+    .clk              (clk),
+    .clk_side_rst_n   (clk_side_rst_n),
+    .event_pulse      (irq_event),
+    .pclk             (pclk),
+    .pclk_cross_reset (pclk_cross_reset),
+    .event_set        (irq_set)
   );
 
   // APB slave
   apb_slave u_apb_slave (
     .pclk           (pclk),
     .rst_n          (apb_rst_n),
+    .port_rst_n     (apb_port_rst_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),

@@ -339,8 +339,8 @@ module core_registers
     assign pending_word[p][PLANE_KEY_MAX] = {8'd0, pending_key_max[p]};
   end
 
-  // Arm on START and copy the pending set once no frame is in progress
-  assign copy = armed && !frame_busy;
+  // Arm on START and copy the pending set when no frame is in progress or as the running one ends
+  assign copy = armed && (!frame_busy || frame_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -350,13 +350,14 @@ module core_registers_gate_assertions (
   input logic scan_en,
   input logic armed,
   input logic frame_busy,
+  input logic frame_done,
   input logic active_clk
 );
 
   clock_gate_check #(.GATE("active register gate u_active_gate")) u_check (
     .clk           (clk),
     .gated_clk     (active_clk),
-    .stated_enable ((armed && !frame_busy) || !rst_n),
+    .stated_enable ((armed && (!frame_busy || frame_done)) || !rst_n),
     .test_enable   (scan_en)
   );
 
@@ -598,6 +599,7 @@ bind core_registers core_registers_gate_assertions u_gate_assertions (
   .scan_en    (scan_en),
   .armed      (armed),
   .frame_busy (frame_busy),
+  .frame_done (frame_done),
   .active_clk (u_active_gate.gated_clk)
 );
 
