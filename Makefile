@@ -90,6 +90,9 @@ endef
 $(foreach block,plane_decoder compositor,$(eval $(call layout_rules,$(block))))
 
 # Layout stages after placement
+# The top's routed repair routes again the clock trunk nets that the trunk report finds off their layers.
+ECO_INPUTS_compositor := scripts/clock_trunk_report.py
+
 define finish_rules
 $$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/cts.sha,$(BUILD)/$(1)/2_place.odb flow/$(1)/cts.tcl $$(call stage_inputs,$(1))))
 $(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
@@ -99,7 +102,7 @@ $$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/route.sha,$(BUILD)/$(1)/3_cts.od
 $(BUILD)/$(1)/4_route.odb: $(BUILD)/$(1)/stamps/route.sha
 	$$(call layout,flow/$(1)/route.tcl,$(BUILD)/$(1)/logs/4_route.log)
 
-$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/eco.sha,$(BUILD)/$(1)/4_route.odb flow/$(1)/eco.tcl $$(call stage_inputs,$(1))))
+$$(eval $$(call stamp_rule,$(BUILD)/$(1)/stamps/eco.sha,$(BUILD)/$(1)/4_route.odb flow/$(1)/eco.tcl $$(ECO_INPUTS_$(1)) $$(call stage_inputs,$(1))))
 $(BUILD)/$(1)/4_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
 	$$(call layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/4_eco.log)
 
@@ -146,10 +149,9 @@ views: $(VIEWS)/plane_decoder.lef
 $(BUILD)/compositor/1_floorplan.odb: $(VIEWS)/plane_decoder.lef
 
 # Released layouts
-# A release hands off the partition's base and the top after its metal-only ECO. The own checks, the
-# top's views and the hand-off read these files, and the top's verdict and power table come from the
-# run of the ECO's own configuration (compositor-eco, in build/signoff/compositor-eco).
-RELEASED_TOP ?= compositor_eco
+# A release hands off the routed layout of each level. The own checks, the top's views and the hand-off
+# read these files, and each level's verdict and power table come from its sign-off run.
+RELEASED_TOP ?= compositor
 RELEASED_TOP_SIGNOFF ?= $(subst _,-,$(RELEASED_TOP))
 FINAL_DEF_compositor ?= $(BUILD)/$(RELEASED_TOP)/final.def
 FINAL_V_compositor ?= $(BUILD)/$(RELEASED_TOP)/final.v
@@ -202,7 +204,7 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 endef
 $(foreach block,plane_decoder compositor,$(eval $(call gds_rules,$(block))))
 
-gds: gds-plane_decoder gds-compositor gds-compositor_eco
+gds: gds-plane_decoder gds-compositor
 .PHONY: gds
 
 # Pictures of the routed levels
@@ -253,22 +255,20 @@ HANDOFF := $(BUILD)/handoff
 handoff: gds views top-views handoff-sdc
 	$(call scan_chain_order,$(FINAL_V_plane_decoder),$(FINAL_V_compositor),$(HANDOFF_REPORTS))
 	python3 -B scripts/spare_cells.py --def $(FINAL_DEF_plane_decoder) --out $(HANDOFF_REPORTS)/spare_cells_plane_decoder.csv
-	python3 -B scripts/spare_cells.py --def $(FINAL_DEF_compositor) --out $(HANDOFF_REPORTS)/spare_cells_compositor.csv \
-	  --used $(ECO_CHANGES)
+	python3 -B scripts/spare_cells.py --def $(FINAL_DEF_compositor) --out $(HANDOFF_REPORTS)/spare_cells_compositor.csv
 	python3 -B scripts/handoff_package.py --build $(BUILD) --out $(HANDOFF) --sdc $(HANDOFF_SDC) \
 	  --reports $(HANDOFF_REPORTS) --signoff $(BUILD)/signoff --own-checks $(OWN_TRANSCRIPT) \
-	  --released-top $(RELEASED_TOP) --top-signoff $(RELEASED_TOP_SIGNOFF) --eco-changes $(ECO_CHANGES) \
+	  --released-top $(RELEASED_TOP) --top-signoff $(RELEASED_TOP_SIGNOFF) \
 	  --doc doc/integration.rst --commit $(LAYOUT_COMMIT)
 .PHONY: handoff
 
 # Sign-off of both levels
-# The partition is judged first, because the top's level check reads its report. The top's base and
-# its layout after the ECO are then judged side by side, each in its own configuration, beside the
-# idle runs. Every run goes on even if another fails, then the project's own checks with their
-# transcript, and the target fails if any did. The idle power of each level is judged by a
+# The partition is judged first, because the top's level check reads its report. The top is then
+# judged beside the idle runs. Every run goes on even if another fails, then the project's own checks
+# with their transcript, and the target fails if any did. The idle power of each level is judged by a
 # configuration of its own, on the power check and the goals alone.
 # The sign-off runs stand on a line of their own without a sub-make, so that make -n only prints
-# them. SIGNOFF_ARGS passes options to both runs of the top, such as --release or --record, and
+# them. SIGNOFF_ARGS passes options to the top's run, such as --release or --record, and
 # SIGNOFF_PARTITION_ARGS to the partition's run, which runs alone and can take more cores.
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTITION_ARGS ?= $(SIGNOFF_ARGS)
@@ -276,19 +276,17 @@ SIGNOFF_STATUS := $(BUILD)/signoff/levels.status
 SIGNOFF_LOGS := $(BUILD)/signoff
 IDLE_CHECKS := lock,bench,placement,power,goals
 IDLE_CORES ?= 2
-signoff-levels: gds views eco-synth eco-copy
+signoff-levels: gds views
 	mkdir -p $(dir $(SIGNOFF_STATUS))
 	status=0; \
 	signoff run signoff/plane_decoder.toml $(SIGNOFF_PARTITION_ARGS) || status=1; \
-	signoff run signoff/compositor.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/compositor.log 2>&1 & top_base=$$!; \
-	signoff run signoff/compositor_eco.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/compositor-eco.log 2>&1 & top_eco=$$!; \
+	signoff run signoff/compositor.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/compositor.log 2>&1 & top=$$!; \
 	signoff run signoff/plane_decoder_idle.toml --only $(IDLE_CHECKS) -j $(IDLE_CORES) --out $(BUILD)/signoff/plane_decoder_idle \
 	  > $(SIGNOFF_LOGS)/plane_decoder_idle.log 2>&1 & partition_idle=$$!; \
 	signoff run signoff/compositor_idle.toml --only $(IDLE_CHECKS) -j $(IDLE_CORES) --out $(BUILD)/signoff/compositor_idle \
 	  > $(SIGNOFF_LOGS)/compositor_idle.log 2>&1 & top_idle=$$!; \
-	for run in $$top_base $$top_eco $$partition_idle $$top_idle; do wait $$run || status=1; done; \
-	tail -n 12 $(SIGNOFF_LOGS)/compositor.log $(SIGNOFF_LOGS)/compositor-eco.log \
-	  $(SIGNOFF_LOGS)/plane_decoder_idle.log $(SIGNOFF_LOGS)/compositor_idle.log; \
+	for run in $$top $$partition_idle $$top_idle; do wait $$run || status=1; done; \
+	tail -n 12 $(SIGNOFF_LOGS)/compositor.log $(SIGNOFF_LOGS)/plane_decoder_idle.log $(SIGNOFF_LOGS)/compositor_idle.log; \
 	echo $$status > $(SIGNOFF_STATUS)
 
 signoff: signoff-levels
@@ -326,117 +324,12 @@ path-split: views
 	grep -h 'FIGURE' $(SPLIT_REPORTS)/*.log
 .PHONY: path-split
 
-# Metal-only ECO of the top
-# The stage rewires spare cells of the routed top as the change description in eco/$(ECO) says and
-# routes only the nets that the change touches. It runs as three sessions: the patch on the base's
-# database, the route in a session from the patched DEF that holds every other net, and the stage's
-# database with the new wiring. The comparison with the base then fails on any cell that changed,
-# on any other net whose wiring changed, and on any change to the held layers, which are those of
-# the ECO's frozen check in sign-off. The router repeats its result exactly only at one thread
-# count, so the stage pins it.
-ECO ?= c13
-ECO_CHANGES := eco/$(ECO)/changes.txt
-ECO_DIR := $(BUILD)/compositor_eco
-ECO_THREADS := 4
-ECO_HELD_LAYERS := M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
-
-$(eval $(call stamp_rule,$(ECO_DIR)/stamps/eco.sha,$(BUILD)/compositor/5_final.odb $(BUILD)/compositor/final.def $(ECO_CHANGES) flow/compositor/spare_eco.tcl scripts/eco_compare.py $(call stage_inputs,compositor)))
-$(ECO_DIR)/5_final.odb: private export BLOCK_DIR = $(ECO_DIR)
-$(ECO_DIR)/5_final.odb: private export NETLIST =
-$(ECO_DIR)/5_final.odb: private export SDC_FILE = $(SDC_compositor)
-$(ECO_DIR)/5_final.odb: private export ECO_BASE_DIR = $(BUILD)/compositor
-$(ECO_DIR)/5_final.odb: private export ECO_CHANGES := $(ECO_CHANGES)
-$(ECO_DIR)/5_final.odb: override private THREADS = $(ECO_THREADS)
-$(ECO_DIR)/5_final.odb: $(ECO_DIR)/stamps/eco.sha
-	for step in patch route finish; do \
-	  export ECO_STEP=$$step; \
-	  $(call layout,flow/compositor/spare_eco.tcl,$(ECO_DIR)/logs/eco_$$step.log); \
-	done
-	python3 -B scripts/eco_compare.py --base $(BUILD)/compositor/final.def --eco $(ECO_DIR)/final.def \
-	  --routed $(ECO_DIR)/eco_routed.def --touched $(ECO_DIR)/eco_touched_nets.txt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --held $(ECO_HELD_LAYERS) \
-	  --report $(ECO_DIR)/reports/eco_nets.rpt 2>&1 | tee $(ECO_DIR)/logs/eco_compare.log
-$(addprefix $(ECO_DIR)/final.,def v sdc spef): $(ECO_DIR)/5_final.odb ;
-
-eco-spares: $(ECO_DIR)/5_final.odb
-.PHONY: eco-spares
-
-MACRO_LEFS_compositor_eco := $(MACRO_LEFS_compositor)
-BLOCK_GDS_compositor_eco := $(BLOCK_GDS_compositor)
-BLACK_BOXES_compositor_eco := $(BLACK_BOXES_compositor)
-$(eval $(call gds_rules,compositor_eco))
-
-# Engineering change copies
-# The frozen sources stay as they are. The patches of a change under eco/$(ECO) apply in name order to
-# a copy of rtl, tb and model in $(BUILD)/eco/$(ECO)/src, which is made again whenever a patch or a
-# source changes. A patch must apply exactly, so one that no longer fits its base stops the copy.
-ECO ?= c13
-ECO_SRC := $(BUILD)/eco/$(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPY_TREES := rtl tb model
-ECO_COPY_FILES := $(shell find $(ECO_COPY_TREES) -type f | sort)
-
-$(eval $(call stamp_rule,$(BUILD)/eco/$(ECO)/stamps/src.sha,$(ECO_PATCHES) $(ECO_COPY_FILES)))
-$(BUILD)/eco/$(ECO)/stamps/src.done: $(BUILD)/eco/$(ECO)/stamps/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY_TREES) $(ECO_SRC)/
-	for change in $(ECO_PATCHES); do \
-	  echo "eco copy: applying $$change"; \
-	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$change; \
-	done
-	touch $@
-$(addprefix $(ECO_SRC)/,$(ECO_COPY_FILES)): $(BUILD)/eco/$(ECO)/stamps/src.done ;
-
-eco-copy: $(BUILD)/eco/$(ECO)/stamps/src.done
-.PHONY: eco-copy
-
-# Check that the change's design description is the base's with every source taken from the copy
-eco-design: $(BUILD)/eco/$(ECO)/stamps/src.done
-	python3 -B -c 'import json, os, sys; \
-	  base = json.load(open("designs/compositor.json")); change = json.load(open("designs/compositor_eco.json")); \
-	  moved = lambda path: "build/eco/$(ECO)/src/" + path; \
-	  want = dict(base, files=[moved(name) for name in base["files"]], model=moved(base["model"]), \
-	    bench=dict(base["bench"], files=[moved(name) for name in base["bench"]["files"]])); \
-	  missing = [name for name in change["files"] + change["bench"]["files"] \
-	    if not os.path.isfile(name.replace("build/eco/$(ECO)/src", "$(ECO_SRC)", 1))]; \
-	  sys.exit("eco design: designs/compositor_eco.json is not the base description moved into the copy" if change != want \
-	    else "eco design: not in the copy: " + " ".join(missing) if missing else None)'
-	@echo "eco design: designs/compositor_eco.json names the base's sources in the copy of $(ECO)"
-.PHONY: eco-design
-
-# Synthesize the patched top, and the frozen top beside it for the equivalence check
-# The patched list is the base's with the copy's paths. As for the count of cells per unit, the partition's
-# timing view is read as it stands and is no prerequisite, so that a check of the change never starts a
-# layout run.
-ECO_SYNTH := $(BUILD)/eco/$(ECO)/synth
-RTL_compositor_eco = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_compositor))
-
-# Folder, sources, stamp
-define eco_synth_rules
-$(1)/compositor.f: FORCE
-	mkdir -p $$(dir $$@)
-	printf '%s\n' $(2) > $$@.new
-	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
-
-$$(eval $$(call stamp_rule,$(3),$(1)/compositor.f $(2) $$(SDC_compositor) $$(filter-out $$(VIEWS)/%,$$(LIBS_compositor)) tools/synth.tcl))
-$(1)/compositor.v: $(3)
-	test -f $$(VIEWS)/plane_decoder_ss.lib || { echo "eco synthesis: $$(VIEWS)/plane_decoder_ss.lib is missing"; exit 1; }
-	$$(call synthesize,compositor,$$@,$$(SDC_compositor),$(1)/compositor.f,$$(LIBS_compositor),$(1))
-endef
-$(eval $(call eco_synth_rules,$(ECO_SYNTH),$(RTL_compositor_eco),$(BUILD)/eco/$(ECO)/stamps/synth.sha))
-$(eval $(call eco_synth_rules,$(BUILD)/eco/$(ECO)/synth_frozen,$(RTL_compositor),$(BUILD)/eco/$(ECO)/stamps/synth_frozen.sha))
-
-eco-synth: $(ECO_SYNTH)/compositor.v
-.PHONY: eco-synth
-
 all: place-compositor
 .PHONY: all
 
 include tools/checks.mk
 include tools/own_checks.mk
 include tests/mutants/proofs.mk
-include tools/eco.mk
 
 # Continuous integration
 ci:

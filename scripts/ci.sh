@@ -262,13 +262,6 @@ build_lane() {
   step floorplan-plane_decoder --needs cts-plane_decoder floorplan_partition
   step floorplan-fault --needs cts-plane_decoder floorplan_faults
   step hold-breakdown-fault --needs cts-plane_decoder $CI_MAKE ci-hold-breakdown
-
-  # Functional-mode equivalence of the ECO, and its run on a patch that changes that mode
-  # Both syntheses of the top read the partition's timing view, which only this lane builds.
-  step eco-equivalence --needs eco-copy --needs views-plane_decoder \
-    $CI_MAKE eco-functional-equivalence ECO_CHECK_THREADS="$CI_THREADS"
-  step eco-equivalence-fault --needs eco-copy --needs views-plane_decoder \
-    $CI_MAKE negative-eco-functional-equivalence ECO_CHECK_THREADS="$CI_THREADS"
 }
 
 # Bench lane
@@ -278,8 +271,6 @@ bench_lane() {
     step signoff-$level signoff_run signoff/$level.toml --only lock,design,bench \
       --out "$OUT/signoff/$level" -j "$CI_BENCH_THREADS"
   done
-  step signoff-compositor_eco --needs eco-copy signoff_run signoff/compositor_eco.toml --only lock,design,bench \
-    --out "$OUT/signoff/compositor_eco" -j "$CI_BENCH_THREADS"
   for level in plane_decoder compositor; do
     step coverage-$level signoff_run signoff/$level.toml --only coverage \
       --out "$OUT/signoff/$level.coverage" -j "$CI_BENCH_THREADS"
@@ -333,11 +324,7 @@ end_lane() {
   unset "lane_name[$pid]" "lane_threads[$pid]"
 }
 
-# Copy the ECO's patched sources before the lanes start
-# The bench and layout lanes both read the copy, and make would write it from both at once in a
-# clean checkout.
 start_time=$SECONDS
-step eco-copy $CI_MAKE eco-copy
 
 # Run every lane, the longest first
 start_lane "$CI_THREADS" layout build_lane

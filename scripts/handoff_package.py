@@ -201,33 +201,6 @@ def check_spare_list(path, def_path):
     return len(listed), sum(row[4] for row in listed.values())
 
 
-def check_eco_nets(path, changes):
-    """The ECO's net comparison must have passed and touched every net that the change description names."""
-    lines = read_text(path, "the ECO's net report").rstrip().splitlines()
-    if not lines or lines[-1] != "compare: PASS":
-        fail(f"{path} does not end in compare: PASS")
-    touched = next((line.split(":", 1)[1].split() for line in lines if re.match(r"touched_nets \d+:", line)), None)
-    if touched is None:
-        fail(f"{path} has no line of touched nets")
-    named = set()
-    for line in read_text(changes, "the ECO's change description").splitlines():
-        words = line.split("#", 1)[0].split()
-        if words[:1] == ["create_net"]:
-            named.update(words[1:2])
-        elif words[:1] in (["connect_input"], ["connect_output"]):
-            named.update(words[3:4])
-        elif words[:1] == ["move_input"]:
-            named.update(words[3:5])
-    if not named:
-        fail(f"{changes} names no net")
-    missing = sorted(named - set(touched))
-    if missing:
-        fail(f"{path} is of another change than {changes}: {len(missing)} of its nets not touched, first {missing[0]}")
-    figures = {match.group(1): match.group(2) for match in (re.match(r"((?:cells|nets)_\w+) (\d+)", line) for line in lines)
-               if match}
-    return ", ".join(f"{name} {figures.get(name, '?')}" for name in ("cells_added", "cells_moved", "nets_rerouted"))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
@@ -238,7 +211,6 @@ def main():
     parser.add_argument("--own-checks", required=True)
     parser.add_argument("--released-top", required=True)
     parser.add_argument("--top-signoff", required=True)
-    parser.add_argument("--eco-changes", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("--commit", required=True)
     arguments = parser.parse_args()
@@ -294,19 +266,9 @@ def main():
         copy(source, os.path.join(out, level, name))
         progress(f"copied {name}, {count} spare cells, {used} used")
 
-    # Copy the ECO's change description and the comparison of its nets with the base
-    nets = os.path.join(build, folders[top], "reports", "eco_nets.rpt")
-    figures = check_eco_nets(nets, arguments.eco_changes)
-    copy(arguments.eco_changes, os.path.join(out, top, "eco_changes.txt"))
-    copy(nets, os.path.join(out, top, "eco_nets.rpt"))
-    progress(f"copied {arguments.eco_changes} and {nets}, {figures}")
-
     # Write the sign-off verdicts and the own checks' results
-    # The top's verdict is that of its configuration after the ECO. The base's verdict follows, marked
-    # as such, for the layout that the ECO started from.
     lines = signoff_lines(arguments.signoff, build, LEVELS[0], folders[LEVELS[0]], LEVELS[0])
     lines += signoff_lines(arguments.signoff, build, arguments.top_signoff, folders[top], top)
-    lines += signoff_lines(arguments.signoff, build, top, top, f"{top} base")
     with open(os.path.join(out, "signoff.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
     progress("; ".join(line for line in lines if "SIGNOFF" in line))
