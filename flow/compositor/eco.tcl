@@ -25,6 +25,7 @@ global_route -end_incremental
 set route_report [file join $block_dir reports 4_eco_drc.rpt]
 detailed_route -output_drc $route_report -droute_end_iter 64 -verbose 1
 puts "flow: [count_route_violations $route_report] routing violations"
+reroute_trunk_misses $block_dir $clock_trunk_layers $clock_stub_limit 3
 filler_placement $filler_masters
 global_connect
 check_placement -verbose

@@ -23,6 +23,10 @@ set macro_libs [dict create \
 set signal_layers M2-M6
 set clock_trunk_layers {M6 M7}
 
+# Allow each pin 1 um of trunk wire below the trunk layers for its access
+# The bound is the trunk report's, which the routed repair uses to find trunk nets to route again.
+set clock_stub_limit 1.0
+
 # Reserve 16 of every 48 M7 tracks
 # The bands start at track 5, so that 211 whole bands fit in the 10,106 tracks of the outline with
 # 5 tracks spare at each edge. A start at track 32 would leave the last 26 tracks without a band,

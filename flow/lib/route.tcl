@@ -54,3 +54,41 @@ proc legalize_changed_cells {before} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
+
+# Route again the clock trunk nets that leave their layers
+# The router can change a trunk's M6 track through a short M5 jog that touches no pin, which the trunk
+# rule counts as a miss although the router reports the net within its layers. Routed again alone,
+# such a net took its jog on M7. The project's trunk report finds the nets in a DEF of the stage.
+proc reroute_trunk_misses {folder trunk_layers stub_limit rounds} {
+  set lefs [list [kit_file lef asap7_tech_1x_201209.lef]]
+  foreach flavour {L R SL} { lappend lefs [kit_file lef asap7sc7p5t_28_${flavour}_1x_220121a.lef] }
+  lappend lefs {*}$::macro_lefs
+  set def [file join $folder reports trunk_check.def]
+  set list [file join $folder reports trunk_misses.txt]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    write_def $def
+    exec python3 -B scripts/clock_trunk_report.py --def $def --lef {*}$lefs --sdc $::sdc_file \
+      --trunk-layers {*}$trunk_layers --stub-limit-um $stub_limit --database $def --commit "layout stage" \
+      --report [file join $folder reports trunk_check.rpt] --missed-nets $list >@ stdout 2>@ stderr
+    file delete $def
+    set handle [open $list]
+    set names [split [string trim [read $handle]]]
+    close $handle
+    if {![llength $names]} {
+      puts "flow: no clock trunk net leaves $trunk_layers after round [expr {$round - 1}]"
+      return
+    }
+
+    # Destroy the missed nets' wires and route them again
+    global_route -start_incremental
+    foreach name $names {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $folder reports trunk_reroute_drc.rpt] -droute_end_iter 64 -verbose 1
+    puts "flow: round $round routed [llength $names] clock trunk nets again ([join $names {, }]), \
+      [count_route_violations [file join $folder reports trunk_reroute_drc.rpt]] routing violations"
+  }
+  puts "flow: $rounds rounds of trunk rerouting done, the last one unchecked here"
+}
