@@ -121,6 +121,7 @@ module axi_read_slave
     end
     queue[id].push_back(burst);
     outstanding_beats += burst.beats;
+    plane_outstanding[id] += burst.beats;
   endtask
 
   // Check the address and read channels during rst_n
@@ -163,6 +164,7 @@ module axi_read_slave
         queue[i].delete();
         beat_index[i] = 0;
         last_due[i] = 0;
+        plane_outstanding[i] = 0;
       end
       outstanding_beats = 0;
       active_id = -1;
@@ -199,12 +201,24 @@ module axi_read_slave
         beats_returned++;
         if (rresp != RESP_OKAY) interrupt_event(id);
         outstanding_beats--;
+        plane_outstanding[id]--;
         if (beat_index[id] == queue[id][0].beats) begin
           if (queue[id][0].shortened) short_burst_returned = 1;
           void'(queue[id].pop_front());
           beat_index[id] = 0;
           active_id = -1;
         end
+      end
+
+      // Check the plane of a new burst against its 32 beats, counting a beat taken in the same cycle as returned
+      if (arvalid === 1'b1 && arready === 1'b1) begin
+        int id;
+        id = int'(arid);
+        checks++;
+        if (plane_outstanding[id] > most_outstanding[id]) most_outstanding[id] = plane_outstanding[id];
+        if (plane_outstanding[id] > PLANE_OUTSTANDING_LIMIT)
+          fail($sformatf("plane %0d has %0d beats outstanding after its AR at %h with ARLEN %0d, above %0d", id,
+                         plane_outstanding[id], araddr, arlen, PLANE_OUTSTANDING_LIMIT));
       end
 
       // Present the next beat

@@ -155,21 +155,35 @@ module compositor_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Release the APB master at presetn
+  // Release the APB master at presetn, unless a test holds the access on
   always @(negedge presetn) begin
     apb_reset_count++;
-    bus.apb_psel = 0;
-    bus.apb_penable = 0;
+    if (!apb_hold_at_reset) begin
+      bus.apb_psel = 0;
+      bus.apb_penable = 0;
+    end
   end
 
-  // Check that apb_pready stays low while presetn is low
+  // Check the APB outputs at their reset values from the first pclk edge of presetn on
+  // At the second edge of a reset the bench reads the values that the first edge left, so an access can
+  // complete at the first edge alone. The reset at time zero is left out, before which no output is judged.
   int presetn_low_edges = 0;
+  bit presetn_released = 0;
+  bit presetn_reported = 0;
+  always @(posedge presetn) presetn_released = 1;
   always @(posedge pclk) begin
     if (!presetn) begin
       presetn_low_edges++;
       if (presetn_low_edges >= 4 && apb_pready === 1'b1) fail("apb_pready high during presetn");
+      if (presetn_released && presetn_low_edges >= 2 && {apb_pready, apb_pslverr, apb_irq} !== 3'b000 &&
+          !presetn_reported) begin
+        presetn_reported = 1;
+        fail($sformatf("apb_pready %b, apb_pslverr %b, apb_irq %b after pclk edge %0d of presetn", apb_pready,
+                       apb_pslverr, apb_irq, presetn_low_edges - 1));
+      end
     end else begin
       presetn_low_edges = 0;
+      presetn_reported = 0;
     end
   end
 

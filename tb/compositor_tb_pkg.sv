@@ -17,6 +17,11 @@ package compositor_tb_pkg;
   int  rvalid_gap_percent = 0;
   bit  interleave = 0;
 
+  // Beats that one plane may have requested and not yet received
+  localparam int PLANE_OUTSTANDING_LIMIT = 32;
+  int plane_outstanding [4] = '{0, 0, 0, 0};
+  int most_outstanding [4] = '{0, 0, 0, 0};
+
   // Pixel sink settings
   typedef enum int {
     READY_ALWAYS,
@@ -27,6 +32,10 @@ package compositor_tb_pkg;
   } ready_pattern_t;
 
   ready_pattern_t ready_pattern = READY_ALWAYS;
+
+  // Pixels the sink has taken, and the count at which it holds pix_ready low (none when negative)
+  longint pixels_transferred = 0;
+  longint pixel_limit = -1;
 
   // Beats requested per plane since the last frame end
   int header_beats_requested [4] = '{0, 0, 0, 0};
@@ -53,6 +62,7 @@ package compositor_tb_pkg;
 
   // Reset events seen by the bench
   int      apb_reset_count = 0;
+  bit      apb_hold_at_reset = 0;
   int      core_reset_count = 0;
   longint  core_reset_end_cycle = -1000000;
   realtime core_reset_end_time = -1.0e9;

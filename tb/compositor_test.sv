@@ -512,6 +512,48 @@ package compositor_test_pkg;
       program_plane(3, layer[2], 0, 0, 0, 0, 256, 8, 1, 24'h404040, 24'h3F3F3F);
       start_frame("raw_planes");
       check_idle();
+      paired_lengths_frame();
+      check_idle();
+    endtask
+
+    // Build a layer whose payloads run 1, 1, 8 and 8 beats along each tile row
+    function layer_image make_paired_layer(int rows, int columns);
+      layer_image layer;
+      address_t header_base;
+      longint tiles;
+      tiles = longint'(rows) * columns;
+      header_base = allocate(32 * tiles + 4096) + address_t'(4096 - 32 * random.range(1, 3));
+      layer = new(header_base, allocate(256 * tiles), columns, rows, 0, columns);
+      for (int r = 0; r < rows; r++)
+        for (int c = 0; c < columns; c++) begin
+          tile_description_t description;
+          description.all_ones = 0;
+          for (int s = 0; s < 4; s++) begin
+            description.width[s] = c % 4 < 2 ? (s == 0 ? 4'd1 : 4'd0) : 4'd8;
+            fill_sub_block(random, description, s);
+          end
+          layer.tile[longint'(r * columns + c)] = description;
+          encode_tile(memory, layer.header_address(r, c), layer.payload_address(r, c), description);
+        end
+      tile_count += rows * columns;
+      return layer;
+    endfunction
+
+    // Fetch one plane of paired short and long payloads at a fixed read latency of 180 cycles
+    // Two short bursts ahead of a long one leave the return-buffer quarter nearly full when the long burst
+    // arrives at an empty request queue, and the long latency keeps every granted beat outstanding at the port,
+    // where the read slave counts them against the plane's 32.
+    task paired_lengths_frame();
+      read_latency = 180;
+      read_jitter = 0;
+      interleave = 0;
+      arready_percent = 100;
+      set_frame(256, 8, 24'h203040, 8'hE4);
+      program_plane(0, make_paired_layer(2, 16), 0, 0, 0, 0, 256, 8);
+      for (int p = 1; p < 4; p++) disable_plane(p);
+      start_frame("paired_lengths");
+      wait_frames();
+      $display("[%0t] paired lengths: at most %0d beats outstanding on plane 0", $time, most_outstanding[0]);
     endtask
 
     // Windows at the line and frame edges, empty windows, crops 0, 1, 12, 15 and wrapping payload addresses
@@ -775,6 +817,103 @@ package compositor_test_pkg;
       check_idle();
       frame_done_timing();
       check_idle();
+      status_at_frame_end();
+      check_idle();
+    endtask
+
+    // Check a STATUS read taken as a frame with START armed ends, against the words before and after the end
+    function bit check_end_status(bit [31:0] value, bit [15:0] count, string name);
+      bit [31:0] running;
+      bit [31:0] next;
+      running = {count, 16'h0003};
+      next = {count + 16'd1, 16'h0002};
+      checks++;
+      if (value != running && value != next)
+        fail($sformatf("%s: STATUS %h as the frame ends, expected %h before the end or %h after it", name, value,
+                       running, next));
+      return value[31:16] != count;
+    endfunction
+
+    // Wait until the sink has taken every pixel it may, so that the frame holds its last pixel
+    task wait_pixel_limit(string name);
+      longint start;
+      start = cycle;
+      while (pixels_transferred < pixel_limit && cycle - start < 20000) @(posedge bus.clk);
+      if (pixels_transferred < pixel_limit) fail($sformatf("%s: the frame never reached its last pixel", name));
+      repeat (4) @(posedge bus.clk);
+    endtask
+
+    // Arm the next frame while one holds its last pixel, then let that pixel go at a given clk edge of a STATUS read
+    // The read starts just after a pclk edge and the pixel is released offset clk edges later. The first read tells
+    // whether it saw the end, and reads follow until one does.
+    task frame_end_read(string name, int offset, int frame_pixels, output bit ended);
+      bit [31:0] value;
+      bit [15:0] count;
+      int reads;
+      start_frame(name);
+      read_register(REG_STATUS, value);
+      count = value[31:16];
+      checks++;
+      if (value[1:0] != 2'b11) fail($sformatf("%s: STATUS %h with START armed during a frame", name, value));
+      while (apb_busy) @(posedge bus.pclk);
+      @(posedge bus.pclk);
+      fork
+        read_register(REG_STATUS, value);
+        begin
+          repeat (offset + 1) @(posedge bus.clk);
+          #0.1;
+          pixel_limit += frame_pixels;
+        end
+      join
+      ended = check_end_status(value, count, name);
+      reads = 1;
+      while (value[31:16] == count && reads < 6) begin
+        read_register(REG_STATUS, value);
+        void'(check_end_status(value, count, name));
+        reads++;
+      end
+      if (value[31:16] == count) fail($sformatf("%s: STATUS never showed the frame end", name));
+      wait_pixel_limit(name);
+    endtask
+
+    // Sweep the end of a frame with START armed across a STATUS read, then test the clk edges around the first one
+    // that the read sees, where the copy of the armed set and the end of the frame meet
+    task status_at_frame_end();
+      int frame_pixels;
+      int low;
+      int high;
+      int middle;
+      int runs;
+      bit ended;
+      for (int p = 0; p < 4; p++) disable_plane(p);
+      set_frame(20, 7, 24'h30A050, 8'hE4);
+      frame_pixels = 20 * 7;
+      pixel_limit = pixels_transferred + frame_pixels - 1;
+      start_frame("frame_end_held");
+      wait_pixel_limit("frame_end_held");
+      runs = 0;
+
+      // Find the latest release that the first read still sees, between 0 and 120 clk edges
+      low = 0;
+      high = 120;
+      frame_end_read($sformatf("frame_end_%0d", runs++), low, frame_pixels, ended);
+      if (!ended) fail("frame end sweep: a release at the start of the read was not seen");
+      frame_end_read($sformatf("frame_end_%0d", runs++), high, frame_pixels, ended);
+      if (ended) fail("frame end sweep: a release after the read was seen");
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        frame_end_read($sformatf("frame_end_%0d", runs++), middle, frame_pixels, ended);
+        if (ended) low = middle;
+        else high = middle;
+      end
+      $display("[%0t] frame end sweep: the first read sees a release up to clk edge %0d", $time, low);
+      for (int offset = low - 2; offset <= low + 2; offset++)
+        frame_end_read($sformatf("frame_end_%0d", runs++), offset, frame_pixels, ended);
+
+      // Let the last frame go
+      pixel_limit = -1;
+      wait_frames();
+      $display("[%0t] frame end sweep: %0d frame ends read", $time, runs);
     endtask
 
     // Time FRAME_DONE over frames of 1 to 48 pixels a line and 1 to 3 lines, with every plane disabled
@@ -1011,8 +1150,107 @@ package compositor_test_pkg;
       for (int k = 0; k < 8; k++) reset_phase_case(1, k);
       for (int k = 0; k < 8; k++) reset_phase_case(0, k);
       check_idle();
+      irq_reset_cases();
+      check_idle();
       test_mode_case();
       check_idle();
+    endtask
+
+    // Run a frame with an errored header on each given plane, expect those RRESP bits and FRAME_DONE, then clear them
+    task raise_and_clear_errors(string name, bit [3:0] planes);
+      bit [31:0] value;
+      bit [31:0] expected;
+      read_latency = 20;
+      read_jitter = 0;
+      interleave = 0;
+      arready_percent = 100;
+      write_register(REG_IRQ_STATUS, IRQ_MASK);
+      set_frame(16, 4, 24'h405060, 8'hE4);
+      for (int p = 0; p < 4; p++) begin
+        if (planes[p]) begin
+          layer_image layer;
+          layer = make_layer(1, 1, WIDTHS_RANDOM);
+          memory.set_response(layer.header_address(0, 0), RESP_SLVERR);
+          program_plane(p, layer, 0, 0, 0, 0, 16, 4);
+        end else begin
+          disable_plane(p);
+        end
+      end
+      start_frame(name);
+      wait_frames();
+      wait_pclk(12);
+      expected = 32'h1000 | 32'(planes);
+      read_register(REG_IRQ_STATUS, value);
+      checks++;
+      if (value != expected) fail($sformatf("%s: IRQ_STATUS %h after the frame, expected %h", name, value, expected));
+      write_register(REG_IRQ_STATUS, IRQ_MASK);
+      read_register(REG_IRQ_STATUS, value);
+      if (value != 0) fail($sformatf("%s: IRQ_STATUS %h after clearing every bit", name, value));
+    endtask
+
+    // Centre an rst_n pulse on the clk edge nearest the middle of a pclk period, so that no pclk edge samples it
+    task pulse_rst_n_mid_pclk(realtime length);
+      realtime pclk_edge;
+      realtime pclk_period;
+      realtime clk_edge;
+      realtime middle;
+      time_edges(pclk_edge, pclk_period, clk_edge);
+      middle = clk_edge_before(clk_edge, pclk_edge - pclk_period / 2);
+      #(middle - length / 2 - $realtime);
+      pulse_rst_n(length);
+    endtask
+
+    // Pulse rst_n once the events of a frame are cleared, then expect IRQ_STATUS to stay 0 and apb_irq low
+    // A negative offset centres the pulse between pclk edges, and any other gives its start after a pclk edge.
+    task irq_reset_case(string name, bit [3:0] planes, realtime length, realtime offset);
+      bit [31:0] value;
+      int high_edges;
+      raise_and_clear_errors(name, planes);
+      write_register(REG_IRQ_ENABLE, IRQ_MASK);
+      while (apb_busy) @(posedge bus.pclk);
+      if (offset < 0) begin
+        pulse_rst_n_mid_pclk(length);
+      end else begin
+        @(posedge bus.pclk);
+        #(offset);
+        pulse_rst_n(length);
+      end
+
+      // Watch apb_irq well past the crossing time, then read IRQ_STATUS, which a core reset leaves readable
+      high_edges = 0;
+      repeat (20) begin
+        @(posedge bus.pclk);
+        if (bus.apb_irq !== 1'b0) high_edges++;
+      end
+      read_register(REG_IRQ_STATUS, value);
+      checks++;
+      if (value != 0 || high_edges != 0)
+        fail($sformatf("%s: IRQ_STATUS %h and apb_irq high at %0d pclk edges after a %0.3f ns rst_n pulse, %s", name,
+                       value, high_edges, length, "expected no bit"));
+      else
+        $display("[%0t] %s: no interrupt bit after the %0.3f ns rst_n pulse", $time, name, length);
+      write_register(REG_IRQ_STATUS, IRQ_MASK);
+      write_register(REG_IRQ_ENABLE, 0);
+      irq_expected = 0;
+      irq_known = 1;
+      wait_core_ready();
+    endtask
+
+    // Pulse rst_n at several widths and places in the pclk period after the events of plane 3 and a frame end
+    task irq_reset_cases();
+      realtime lengths [7];
+      realtime offsets [7];
+      lengths = '{period_ns, period_ns, 3.0, 3.0, 6.0, 6.0, 100.0};
+      offsets = '{0.3, 8.6, 0.5, 6.4, 2.1, 7.2, 4.3};
+      for (int k = 0; k < 7; k++) irq_reset_case($sformatf("irq_reset_%0d", k), 4'h8, lengths[k], offsets[k]);
+    endtask
+
+    // Pulse rst_n in test mode between pclk edges and across them, the 2.4 ns pulse after events on every plane
+    task test_mode_irq_reset_cases();
+      realtime lengths [4];
+      lengths = '{period_ns, 2.4, 6.0, 50.0};
+      for (int k = 0; k < 4; k++)
+        irq_reset_case($sformatf("test_mode_irq_reset_%0d", k), k == 1 ? 4'hF : 4'h8, lengths[k], k < 3 ? -1.0 : 4.3);
     endtask
 
     // Run a frame in test mode with scan_en low, where every reset comes straight from its pin
@@ -1032,6 +1270,7 @@ package compositor_test_pkg;
       wait_frames();
       test_mode_reset_case();
       test_mode_pulse_cases();
+      test_mode_irq_reset_cases();
       bus.rst_n = 0;
       #20;
       bus.test_mode = 0;
@@ -1395,10 +1634,85 @@ package compositor_test_pkg;
         fail($sformatf("BG_COLOR %h after a dropped write, expected %h or %h", value, written, pending.get(REG_BG_COLOR)));
       pending.put(REG_BG_COLOR, value);
       wait_frames();
+      presetn_in_access_case("presetn_in_id_read", 0, REG_ID, 0);
+      presetn_in_access_case("presetn_in_irq_enable_write", 1, REG_IRQ_ENABLE, IRQ_MASK);
+      presetn_in_access_case("presetn_in_status_read", 0, REG_STATUS, 0);
 
       random_frame(256, 8);
       start_frame("apb_reset_recovery");
       check_idle();
+    endtask
+
+    // Assert presetn 0.5 ns before the second edge of an access phase, with the master holding the access and
+    // apb_irq high from FRAME_DONE
+    // The access may complete at that edge, whose apb_pready was driven before the reset. From the next edge on the
+    // bench reads what that edge left, which must be the reset values, so no access completes at a later edge.
+    task presetn_in_access_case(string name, bit write, int address, bit [31:0] data);
+      realtime edge_time;
+      bit [31:0] value;
+      bit first_edge;
+      int errors;
+      errors = failures;
+
+      // Raise apb_irq with FRAME_DONE
+      for (int p = 0; p < 4; p++) disable_plane(p);
+      set_frame(16, 2, 24'h506070, 8'hE4);
+      write_register(REG_IRQ_ENABLE, 32'h0000_1000);
+      start_frame(name);
+      wait_frames();
+      wait_pclk(12);
+      checks++;
+      if (bus.apb_irq !== 1'b1) fail($sformatf("%s: apb_irq low with FRAME_DONE set and enabled", name));
+
+      // Enter the access phase at one edge and assert presetn 0.5 ns before the next
+      while (apb_busy) @(posedge bus.pclk);
+      apb_busy = 1;
+      apb_hold_at_reset = 1;
+      @(posedge bus.pclk);
+      edge_time = $realtime;
+      bus.apb_psel <= 1;
+      bus.apb_penable <= 0;
+      bus.apb_pwrite <= write;
+      bus.apb_paddr <= 12'(address);
+      bus.apb_pwdata <= data;
+      @(posedge bus.pclk);
+      bus.apb_penable <= 1;
+      #($realtime - edge_time - 0.5);
+      irq_known = 0;
+      $display("[%0t] %s: presetn falls 0.5 ns before the second edge of the access phase", $time, name);
+      bus.presetn = 0;
+
+      // Read the outputs at the first three edges after the reset edge
+      @(posedge bus.pclk);
+      first_edge = bus.apb_pready === 1'b1;
+      for (int k = 2; k <= 4; k++) begin
+        @(posedge bus.pclk);
+        checks++;
+        if (bus.apb_pready !== 1'b0)
+          fail($sformatf("%s: access completed at pclk edge %0d of presetn with apb_pslverr %b", name, k,
+                         bus.apb_pslverr));
+        if (bus.apb_pslverr !== 1'b0 || bus.apb_irq !== 1'b0)
+          fail($sformatf("%s: apb_pslverr %b and apb_irq %b at pclk edge %0d of presetn, expected 0", name,
+                         bus.apb_pslverr, bus.apb_irq, k));
+      end
+
+      // End the access, release presetn between edges and check the APB-side registers
+      bus.apb_psel <= 0;
+      bus.apb_penable <= 0;
+      #3.1;
+      bus.presetn = 1;
+      apb_hold_at_reset = 0;
+      apb_busy = 0;
+      check_register(REG_ID);
+      read_register(REG_IRQ_ENABLE, value);
+      checks++;
+      if (value != 0) fail($sformatf("%s: IRQ_ENABLE %h after presetn, expected 0", name, value));
+      read_register(REG_IRQ_STATUS, value);
+      if (value != 0) fail($sformatf("%s: IRQ_STATUS %h after presetn, expected 0", name, value));
+      if (bus.apb_irq !== 1'b0) fail($sformatf("%s: apb_irq high after presetn", name));
+      wait_core_ready();
+      $display("[%0t] %s: %s at the reset edge, %s", $time, name, first_edge ? "completed" : "did not complete",
+               failures == errors ? "PASS" : "FAIL");
     endtask
 
     // Four raw planes at a fixed read latency, pix_ready high
@@ -1427,6 +1741,75 @@ package compositor_test_pkg;
 
     task test_latency200();
       workload_frame(200, 12, "pixels_per_kcycle_200");
+      check_idle();
+    endtask
+
+    // Build a layer of flat tiles, whose headers give every width as 0 and which have no payload
+    function layer_image make_flat_layer(int rows, int columns);
+      layer_image layer;
+      address_t header_base;
+      longint tiles;
+      tiles = longint'(rows) * columns;
+      header_base = allocate(32 * tiles + 4096) + address_t'(4096 - 32 * random.range(1, 3));
+      layer = new(header_base, allocate(256 * tiles), columns, rows, 0, columns);
+      for (int r = 0; r < rows; r++)
+        for (int c = 0; c < columns; c++) begin
+          tile_description_t description;
+          description.all_ones = 0;
+          for (int s = 0; s < 4; s++) begin
+            description.width[s] = 0;
+            fill_sub_block(random, description, s);
+          end
+          layer.tile[longint'(r * columns + c)] = description;
+          encode_tile(memory, layer.header_address(r, c), layer.payload_address(r, c), description);
+        end
+      tile_count += rows * columns;
+      return layer;
+    endfunction
+
+    // Time one frame of four planes over the whole frame from its first pixel to its last, pix_ready high
+    // The frame comes from +width, +height, +crop, +latency and +content (raw or flat).
+    task test_rate();
+      layer_image layer [4];
+      int width;
+      int height;
+      int crop;
+      int rows;
+      int columns;
+      string content;
+      real rate;
+      width = 1024;
+      height = 48;
+      crop = 0;
+      content = "raw";
+      read_latency = 180;
+      void'($value$plusargs("width=%d", width));
+      void'($value$plusargs("height=%d", height));
+      void'($value$plusargs("crop=%d", crop));
+      void'($value$plusargs("latency=%d", read_latency));
+      void'($value$plusargs("content=%s", content));
+      read_jitter = 0;
+      arready_percent = 100;
+      interleave = 0;
+      timeout_cycles = 4 * longint'(width) * height + 20000;
+      if (watchdog_cycles < 2 * timeout_cycles) watchdog_cycles = 2 * timeout_cycles;
+      $display("[%0t] rate: %0d x %0d, crop %0d, read latency %0d, %s tiles", $time, width, height, crop,
+               read_latency, content);
+
+      // Show each plane over the whole frame
+      rows = (height + 3) / 4;
+      columns = (crop + width + 15) / 16;
+      for (int p = 0; p < 4; p++)
+        layer[p] = content == "flat" ? make_flat_layer(rows, columns) : make_layer(rows, columns, WIDTHS_RAW);
+      set_frame(width, height, 24'h182838, 8'hE4);
+      for (int p = 0; p < 4; p++) program_plane(p, layer[p], 0, crop, 0, 0, width, height);
+      start_frame("rate", 0, 1);
+      wait_frames();
+
+      // Report the rate and the cycles without a pixel
+      rate = real'(width) * real'(height) * 1000.0 / real'(last_frame_cycles);
+      $display("FIGURE rate_pixels_per_kcycle %0.1f", rate);
+      $display("FIGURE rate_gap_cycles %0d", last_frame_cycles - longint'(width) * height);
       check_idle();
     endtask
 
@@ -1528,6 +1911,7 @@ package compositor_test_pkg;
         "apb_reset": test_apb_reset();
         "workload": test_workload();
         "latency200": test_latency200();
+        "rate": test_rate();
         "stalls": test_stalls();
         "random": test_random();
         "frame_wrap": test_frame_wrap();

@@ -78,8 +78,9 @@ module pixel_sink
       end
       held = pix_valid === 1'b1 && pix_ready !== 1'b1;
       held_beat = {pix_sof, pix_eol, pix_data};
+      if (pix_valid === 1'b1 && pix_ready === 1'b1) pixels_transferred++;
     end
-    pix_ready <= next_ready();
+    pix_ready <= next_ready() && (pixel_limit < 0 || pixels_transferred < pixel_limit);
   end
 
 endmodule
