@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R12 are the
 findings of that review. Rows S1 to S4 are the findings of the second review,
 made after the architecture changed. Rows T1 to T7 are design faults that the
-project's own tests found later, and row T8 one that sign-off found in a
-record run of release 1.2. Rows C1 to C14 are the weaknesses taken up
+project's own tests found later, row T8 one that sign-off found in a
+record run of release 1.2, and rows T9 to T12 faults found at the top's ports
+after release 1.3. Rows C1 to C14 are the weaknesses taken up
 for closure and hand-off, with what was found and the check that now covers
 each. Rows G1 to G5 come from the review of the release 1.1 targets, and rows
 D1 to D11 from the review of the clock gating plan, which two reviewers who
@@ -54,8 +55,8 @@ and the sign-off run.
    * - R4
      - Return-buffer entries are held from grant until sent, not only for the read latency, and without a feed buffer the last beat also waits on decode. At 200 cycles one raw plane fell to 0.121 to 0.128 beats a cycle against 0.1406 needed.
      - High, rate below 1,000 pixels per thousand cycles
-     - Headers fetched ahead (R2), a four-beat feed FIFO in the partition that takes the feed at full rate, and full rate specified up to 180 cycles of read latency, recomputed with whole-burst reservations. The 200-cycle case is measured and reported.
-     - ``test=workload`` at 180 cycles (1,000 pixels per thousand cycles) and ``test=latency200`` (969)
+     - Headers fetched ahead (R2), a four-beat feed FIFO in the partition that takes the feed at full rate, and full rate specified up to 180 cycles of read latency for the workload's lines, recomputed with whole-burst reservations. The conditions on line width, content and latency are in the interface (section Pixel stream). The 200-cycle case is measured and reported.
+     - ``test=workload`` at 180 cycles (1,000 pixels per thousand cycles), ``test=latency200`` (969), and the ``test=rate`` measurements (record ``full_rate_conditions``)
    * - R5
      - ``LANES`` chosen by cell count alone can be 3 (one cycle's pixels span two widths and two bank words, so ``4 * w * LANES`` is wrong) or 1 (decode at exactly the output rate, so the output stalls at each tile-row change).
      - High, cannot be built at 3, rate lost at 1
@@ -156,6 +157,26 @@ and the sign-off run.
      - High, wrong pixel bit
      - The walk back from an output port stops at the first net with other loads, and only the port's branch moves to the new last flop. The partition's clock tree stage is now checked for equivalence in CI, with a damaged copy that must fail.
      - Sign-off equivalence and gate-level bench at both levels, CI steps equivalence-cts-plane_decoder and equivalence-cts-fault
+   * - T9
+     - The arbiter's fit flag was registered from the head burst's length of the cycle before the pick. A request written into an empty queue changes the head at that edge, so the flag judged the slot's old length, and a grant took a plane's reservation past its 32 beats (29 + 4, 30 + 8, 28 + 5). The ring then overwrote beats not yet sent: wrong pixels, payload bursts of the wrong length and false width and feed length errors.
+     - High, wrong image under ordinary traffic
+     - The fit check reads the head as it stands. Full rate at 180 cycles of latency is kept.
+     - ``test=tiles`` (payloads of 1, 1, 8 and 8 beats at 180 cycles of latency), and the read slave's count of each plane's outstanding beats in every run (record ``top_port_faults``)
+   * - T10
+     - A core reset cleared the interrupt crossing's toggles, and the APB side took a toggle's fall as an event unless a two-flop copy of the early core reset stage caught it. A ``rst_n`` pulse up to about 6 ns (a 2.4 ns pulse that only ``clk`` samples in test mode) set again ``IRQ_STATUS`` bits that software had cleared.
+     - Medium, false interrupt after a short reset
+     - The toggles, the pending events and the timer take the crossing's own core-side reset, and the APB side ignores toggles while the crossing is in reset and for two ``pclk`` cycles after it. Events just before a reset may be lost (interface, section Errors and interrupts).
+     - ``test=core_reset``: pulses of 0.909, 3, 6 and 100 ns in functional mode and 0.909, 2.4, 6 and 50 ns in test mode, at several phases
+   * - T11
+     - The armed set was copied one cycle after ``frame_done`` cleared ``BUSY``, so ``STATUS`` could read ``ARMED`` 1 and ``BUSY`` 0 with the count already advanced.
+     - Low, one inconsistent status word
+     - The copy is made in the cycle the running frame ends, and the active-register gate's stated enable follows it.
+     - ``test=registers`` (14 frame ends with a ``STATUS`` read at swept edges), the clock gate assertions
+   * - T12
+     - The APB outputs took their reset from the stage behind the APB reset synchronizer, one edge late, so an access in its access phase completed OKAY in the second ``pclk`` cycle of an APB reset, and ``apb_irq`` stayed high for that cycle.
+     - Medium, a port accepts a transfer in reset
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` take the synchronizer's output, as the core's port registers do.
+     - ``test=apb_reset`` (an ``ID`` read, an ``IRQ_ENABLE`` write and a ``STATUS`` read held into ``presetn``), and the bench's check of the three outputs from the second ``pclk`` edge of every APB reset
    * - C1
      - Top mutant 17 (``pop`` stuck at 1 in the feed router's ``header_high``) writes a header beat's upper half before it arrives. It shows only if the two halves of a beat reach a partition on separate cycles, which the feed distributor never does, so the mutant survives the bench.
      - Low, rests on the feed interface's rule that the halves come on consecutive cycles
@@ -219,8 +240,8 @@ and the sign-off run.
    * - C13
      - In test mode a ``rst_n`` pulse that no ``pclk`` edge samples leaves the ``clk`` side of the APB crossing in reset. In one run a 0.6 ns pulse away from any ``pclk`` edge gave one STATUS read that completed OKAY, and every later core register access ended with ``apb_pslverr`` until a reset that ``pclk`` sees. A pulse that only ``pclk`` samples leaves the ``pclk`` side waiting in the same way.
      - Low, test mode only, where the tester controls both resets
-     - Closed in release 1.3 by a metal-only ECO of the top (specification, section Test mode under Resets). The side that missed a sampled pulse follows the other through the handshake, and the APB side holds its clear until it sees the core ready. Rows F1 to F9 hold the review of the fix.
-     - The C13 cases of ``test=core_reset`` (eco/c13/bench.patch): pulses seen by both clocks, by ``clk`` alone at response tags 0 and 1, by ``pclk`` alone and by neither. The run fails on the release 1.2 RTL and passes on the patched RTL and on the ECO netlist. Only at the functional clock (F8).
+     - Fixed in the RTL (specification, section Test mode under Resets). Release 1.3 made the fix as a metal-only ECO of the top; since release 1.4 it is part of the RTL and the top is laid out with it. The side that missed a sampled pulse follows the other through the handshake, and the APB side holds its clear until it sees the core ready. Rows F1 to F9 hold the review of the fix.
+     - The C13 cases of ``test=core_reset``: pulses seen by both clocks, by ``clk`` alone at response tags 0 and 1, by ``pclk`` alone and by neither. The run fails on the release 1.2 RTL. Only at the functional clock (F8).
    * - C14
      - CI ran no coverage check and drew mutants at the top only, so a bench change that lost coverage or let a partition mutant survive passed CI. Its steps ran one after another.
      - Low, process
@@ -241,6 +262,11 @@ and the sign-off run.
      - Low, the figure stays above the bar of 85%
      - None; the cause inside sign-off was not found. The project proves the mutant equivalent: two copies of the frame setup give equal ``busy`` and equal ``starting`` ORed with ``busy``, under the rule that no frame ends while a frame start is being delayed, which the assertion run checks. That the partition reads ``starting`` only in that OR is by reading.
      - ``make proof-plane_decoder_20`` and its negative run, the assertion run's frame setup check (record ``mutant_proofs``)
+   * - C18
+     - The clock trunk report let a stub below the trunk layers hold 1 um of wire a pin, and 1 um when it touched no pin, and judged pin access against the whole cell box. A trunk net that dipped from M6 to M4 for 0.9 um, 20 um from any cell, passed. Release 1.3's miss of that check was not listed as pending.
+     - Medium, the required report weaker than its rule
+     - Every stub must touch a pin shape of its net on the same layer and may hold 1 um a pin it touches, and a stub that touches no pin fails. The top's routed repair routes again the trunk nets that the report finds: on release 1.4's top one net had a 0.18 um M5 jog between two M6 tracks, and routed again it jogged on M7. Each miss of an own check stands in ``signoff/pending`` with its figure.
+     - Own check ``clock-trunks`` and its negative run with a 0.9 um dip that touches no pin
    * - G1
      - At the workload each bank sees about 11% of the clock edges, so bank gating alone would take a partition from 63.7 to about 42.6 mW and the top to about 216 mW. Power goals of 48 and 230 mW would test neither the return buffer nor any other item.
      - High, targets met without the work

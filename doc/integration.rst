@@ -31,6 +31,8 @@ Clocks
 The AXI port and the pixel stream are on ``clk``, so the interconnect port and
 the stream compressor must run on the same clock. The APB port and
 ``apb_irq`` are on ``pclk``. No clock is divided or generated inside the block.
+The block is specified at these frequencies only (interface document, section
+Top ports).
 
 The block's tree keeps skew within 100 ps and insertion delay within 600 ps
 from the ``clk`` pin. The figures below are from the release 1.1 sign-off
@@ -202,10 +204,12 @@ Bursts are 1 to 8 beats long and never cross a 4 KB boundary. ``RREADY`` is 1
 whenever the core is out of reset, so the block never stalls the R channel.
 
 With four raw planes the block reads 0.5625 beats a cycle, which is about
-19.8 GB/s at 1.1 GHz while a half-frame is composited. Full output rate is
-specified for read latencies up to 180 ``clk`` cycles (164 ns) from the AR
-handshake to the first beat. At longer latencies the output rate may drop
-below one pixel a cycle for raw content.
+19.8 GB/s at 1.1 GHz while a half-frame is composited. Whether the output
+keeps one pixel a cycle depends on the read latency from the AR handshake to
+the first beat, up to 180 ``clk`` cycles (164 ns), and on the line length, the
+crop and the content, as the interface document gives under Pixel stream. At
+longer latencies the output rate may drop below one pixel a cycle for raw
+content.
 
 An error response on a beat is stored as zeros, reported in ``IRQ_STATUS``
 and does not stop the frame.
@@ -218,7 +222,8 @@ Pixel stream
 follow the AXI-stream rules. ``pix_sof`` marks the first pixel of a frame and
 ``pix_eol`` the last of each line. The block accepts ``pix_ready`` low for any
 length of time without losing pixels. With ``pix_ready`` high it sends one
-pixel a cycle within a frame.
+pixel a cycle within a frame under the conditions that the interface document
+gives under Pixel stream.
 
 
 APB and interrupt
@@ -450,7 +455,7 @@ abstract.
      - Content
    * - ``clock_trunks_plane_decoder.rpt``, ``clock_trunks_compositor.rpt``
      - ``make clock-trunks-plane_decoder``, ``make clock-trunks-compositor``
-     - every clock net from the clock port to the last cluster buffer, with its wire on the trunk layers (M5 and M6 in the partition, M6 and M7 at the top) and below them. Wire below them is allowed for pin access, up to 1 um for each pin of the net. A clock gate counts as a trunk cell, and the report lists each gate with its place and its nets (from release 1.1 on).
+     - every clock net from the clock port to the last cluster buffer, with its wire on the trunk layers (M5 and M6 in the partition, M6 and M7 at the top) and below them. Wire below them is allowed only as pin access. Each stub of wire and vias below the trunk layers must touch a pin shape of the net, taken from the pin's LEF geometry at the instance's place and orientation, and may hold up to 1 um of wire for each pin that it touches. The report counts the stubs that touch no pin and gives the longest pin access stub. A clock gate counts as a trunk cell, and the report lists each gate with its place and its nets (from release 1.1 on).
    * - ``reserved_m7.rpt``
      - ``make reserved-m7``
      - each reserved M7 band of the top, the number of reserved tracks and every wire, via, strap, pin or fill shape inside a band, and every M7 obstruction of the top's abstract that reaches into one
@@ -570,8 +575,7 @@ Hand-off package
 
 ``make handoff`` writes the package for chip integration to
 ``build/handoff/``, one folder for each level and three files beside them. It
-holds the released layouts: the partition's base and the top after its
-metal-only ECO, which is built in ``build/compositor_eco/``. Run it after
+holds the released layout of each level. Run it after
 ``make signoff``: it takes the two reports, the sign-off verdicts and the own
 checks' transcript as that run left them, and stops with an error if one is
 missing or was made from another layout than the one it packages. The layouts
@@ -582,31 +586,21 @@ The package needs none of the project's tools to be read. The file
 ``MANIFEST`` holds the table at the end of this section, and the package must
 hold exactly the files that the table names.
 
-The top's verdict in ``signoff.txt`` is that of the ECO's own sign-off
-configuration (``compositor-eco``), which judged the packaged top. The verdict
-of the top's base layout, from which the ECO started, follows it under the
-label ``compositor base``. The base layout itself is not packaged.
-
 Each level's spare cell list is written again from its packaged DEF by
 ``make handoff``. It gives every cell named ``spare_`` with its cell, its place
-in um and its orientation, and marks with ``yes`` the spares that the ECO uses,
-which are those that its change description names. The package stops if a list
-and the DEF disagree on any spare. The top's folder also holds the ECO's change
-description and the comparison of the ECO's DEF with the base, which counts
-the cells added, removed, resized and moved and the nets rerouted. The package
-stops unless that comparison passed and touched every net that the change
-description names.
+in um and its orientation, and a column for the spares that an ECO uses, which
+is ``no`` for every spare of this release. The package stops if a list and the
+DEF disagree on any spare.
 
 The ASAP7 kit gives one set of extraction rules, with a single corner, so each
 level has one SPEF, used at SS, TT and FF. Sign-off extracts the same layout
 with the same rules and the kit's via resistances, and writes one SPEF for
 each corner, which are identical. The packaged SPEF is the one that the final
-layout stage extracted (at the top, the ECO's stage), from which the timing
+layout stage extracted, from which the timing
 views and the constraints were made. On the partition of release 1.0 (commit edb5384) it held 43.6 pF of wire
 capacitance, against 40.5 pF in sign-off's extraction, so timing with it is
 slightly pessimistic for setup; that comparison was not repeated for 1.1. Sign-off's files stay in
-the ``parasitics/`` folder of each run under ``build/signoff/``, which is
-``compositor-eco`` for the packaged top.
+the ``parasitics/`` folder of each run under ``build/signoff/``.
 
 The project's constraints take the reference of their port budgets from a
 helper of the sign-off installation, which picks the register clock pin
@@ -765,11 +759,11 @@ are the kit's, and you take them from the kit.
      - the buffers on the links, which do not change the data
    * - ``plane_decoder/spare_cells_plane_decoder.csv``
      - spare cells of the partition: instance, cell, place in um, orientation
-       and whether the ECO uses it (none is used)
+       and whether an ECO uses it (none is used)
      - layout
      - the nets of their pins, which are in the netlist
    * - ``compositor/compositor.gds``
-     - layout of the top after the metal-only ECO, with the four partitions merged in
+     - layout of the top, with the four partitions merged in
      - all corners and modes
      - the line banks and return-buffer macros, which are empty cells with the pins of their LEF
    * - ``compositor/compositor.lef``
@@ -789,11 +783,11 @@ are the kit's, and you take them from the kit.
      - FF, 0.77 V, 0 C, functional mode
      - exceptions given with ``-through`` or ``-to``
    * - ``compositor/compositor.v``
-     - final netlist of the top after the ECO, with the partitions as cells
+     - final netlist of the top, with the partitions as cells
      - all corners and modes
      - the partitions' contents, which are in plane_decoder.v, and fillers
    * - ``compositor/compositor.spef``
-     - parasitics of every routed net of the top after the ECO
+     - parasitics of every routed net of the top
      - the single extraction corner of the kit, used at SS, TT and FF
      - the nets inside the partitions, which are in plane_decoder.spef, and power nets
    * - ``compositor/compositor_func_ss.sdc``
@@ -836,22 +830,11 @@ are the kit's, and you take them from the kit.
      - the flops inside the partitions, which are in scan_chains_plane_decoder.txt
    * - ``compositor/spare_cells_compositor.csv``
      - spare cells of the top: instance, cell, place in um, orientation and
-       whether the ECO uses it
+       whether an ECO uses it (none is used)
      - layout
-     - the nets of their pins, which are in the netlist and in eco_changes.txt
-   * - ``compositor/eco_changes.txt``
-     - change description of the metal-only ECO: the nets that it creates and
-       the spare and design pins that it connects or moves
-     - all corners and modes
-     - the RTL and testbench patches of the fix, which stay in the repository
-   * - ``compositor/eco_nets.rpt``
-     - comparison of the top after the ECO with its base: touched nets, cells
-       added, removed, resized and moved, nets added, reconnected and
-       rerouted, and the layers changed
-     - layout
-     - the names in any figure of more than 50, which is counted only
+     - the nets of their pins, which are in the netlist
    * - ``signoff.txt``
-     - sign-off verdict and check results of the partition, of the top after the ECO and of the top's base, with the digests of the layouts judged
+     - sign-off verdict and check results of the partition and of the top, with the digests of the layouts judged
      - all
      - the items and figures of each check, which stay in the sign-off reports
    * - ``own_checks.txt``

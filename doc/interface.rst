@@ -228,6 +228,11 @@ Top ports
 ``ARSIZE`` (32 bytes) and ``ARBURST`` (INCR) are fixed and are not ports. The
 block has no write channel.
 
+The function and every bound in this document hold at the rated clocks only:
+``clk`` at 1.1 GHz and ``pclk`` at 100 MHz, both at 100 MHz in scan shift and
+test mode. The interrupt crossing's toggle spacing and delivery bound, for
+example, rest on the ratio of the two.
+
 
 AXI read master
 ---------------
@@ -257,9 +262,33 @@ Pixel stream
 A frame is ``W`` x ``H`` pixels in raster order, ``pix_sof`` on pixel (0, 0)
 and ``pix_eol`` on every pixel with ``x = W - 1``. A pixel is transferred in a
 cycle with ``pix_valid`` and ``pix_ready`` both 1. While ``pix_valid`` is 1 and
-``pix_ready`` is 0, ``pix_data``, ``pix_sof`` and ``pix_eol`` hold. With
-``pix_ready`` held at 1 the stream carries one pixel a cycle within a frame
-once the first pixel has appeared. Between frames ``pix_valid`` is 0.
+``pix_ready`` is 0, ``pix_data``, ``pix_sof`` and ``pix_eol`` hold. Between
+frames ``pix_valid`` is 0.
+
+With ``pix_ready`` held at 1 the stream carries one pixel a cycle within a
+frame, once the first pixel has appeared, under the conditions below, with any
+crop. The read latency counts from the AR handshake to the first beat. Raw
+tiles (every width 8) need the most beats of any content. Outside these
+conditions the stream can have cycles without a pixel.
+
+.. list-table:: Conditions for one pixel a cycle (run record Full-rate conditions)
+   :header-rows: 1
+
+   * - Tiles
+     - Line length ``W``
+     - Read latency
+   * - raw
+     - 133 to 1,024 pixels
+     - up to 140 ``clk`` cycles (127 ns)
+   * - raw
+     - 329 to 1,024 pixels
+     - up to 170 ``clk`` cycles (155 ns)
+   * - raw
+     - 720 pixels, and 902 to 1,024 pixels
+     - up to 180 ``clk`` cycles (164 ns)
+   * - flat (every width 0)
+     - 12 to 1,024 pixels
+     - up to 250 ``clk`` cycles (227 ns)
 
 
 APB slave
@@ -272,12 +301,13 @@ tells whether it failed. A failed access has no effect, and a failed read
 returns no defined data.
 
 Accesses to the APB-side registers (``ID``, ``IRQ_STATUS``, ``IRQ_ENABLE``) and
-to unmapped addresses are served in the ``pclk`` domain and never wait for the
-crossing. An access to a core register is sent through the crossing, and
-``apb_pready`` stays low until its tagged response has come back, for writes as
-well as reads. The response's error bit becomes ``apb_pslverr``. While the
-synchronized core-ready flag is low, a core register access completes at once
-with ``apb_pslverr`` and is not sent.
+to unmapped addresses are served in the ``pclk`` domain with one wait state and
+never wait for the crossing. An access to a core register is sent through the
+crossing, and ``apb_pready`` stays low until its tagged response has come
+back, for writes as well as reads. The response's error bit becomes
+``apb_pslverr``. While the synchronized core-ready flag is low, a core register
+access completes with ``apb_pslverr`` after one wait state, as an APB-side
+access does, and is not sent.
 
 Register map
 ~~~~~~~~~~~~
@@ -435,8 +465,10 @@ last pixel has left ``pix_data`` (the transfer of pixel (``W - 1``,
 2. If no frame is running, the pending set is copied at once. The copy is made
    before the write's response is returned, so the next access already sees
    ``ARMED`` at 0 and ``BUSY`` at 1.
-3. If a frame is running, the copy is made in the cycle that frame ends. The
-   next frame then starts at once and ``BUSY`` stays 1.
+3. If a frame is running, the copy is made in the cycle that frame ends, and
+   ``BUSY`` stays 1. The next frame's first read request (``m_axi_arvalid``)
+   follows the transfer of the running frame's last pixel by 26 ``clk``
+   cycles (run record Full-rate conditions).
 4. The copy clears ``ARMED``. The top then sends the active words to the
    partitions and starts the frame.
 5. At the end of every frame ``FRAME_COUNT`` increments (from 65,535 it wraps to 0)
@@ -455,23 +487,37 @@ Errors and interrupts
 
    * - Bit
      - Set by
+     - Detected
    * - ``IRQ_STATUS[p]``
      - a beat for plane ``p`` with ``m_axi_rresp`` other than OKAY
+     - when the top captures the beat from the port
    * - ``IRQ_STATUS[4 + p]``
      - a header of plane ``p`` with a residual width above 8 (decoded as 8)
+     - when the header reaches the partition's header store
    * - ``IRQ_STATUS[8 + p]``
      - a burst for plane ``p`` whose beat count did not match its request
+     - when the burst reaches the partition, behind the plane's beats ahead of
+       it in the return buffer, and later still while the partition holds its
+       feed back
    * - ``IRQ_STATUS[12]``
      - the end of a frame
+     - one ``clk`` cycle after the transfer of the frame's last pixel
 
 The bits are sticky and are cleared by writing 1 to them. If a clear and a new
 event meet in one ``pclk`` cycle, the bit stays set. Events are detected in the
-``clk`` domain, collected for up to 32 ``clk`` cycles and sent as one toggle
-per source through a synchronizer. They reach ``IRQ_STATUS`` within eight
-``pclk`` cycles. Several events of one source within that time may set the bit
-only once, but an event is never lost while its bit is clear.
+``clk`` domain at the points in the table, collected for up to 32 ``clk``
+cycles and sent as one toggle per source through a synchronizer. They reach
+``IRQ_STATUS`` within eight ``pclk`` cycles of their detection. Several events
+of one source within that time may set the bit only once. Apart from the cases
+around a reset below, an event is never lost while its bit is clear.
 ``apb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered in ``pclk``,
 so it follows a change of either register by one ``pclk`` cycle.
+
+The interrupt crossing is cleared by the crossing's reset handshake, which
+either reset pin starts. Events from the start of a core or APB reset until
+the handshake ends, one to two ``pclk`` cycles after the crossing's APB side
+leaves reset, are not recorded, and an event in the last 48 ``clk`` cycles
+before a reset may be lost. A reset itself sets no ``IRQ_STATUS`` bit.
 
 After a feed length error, the pixels of that plane are not specified until the
 next core reset, and the frame may not end. A core reset recovers the block.
@@ -495,9 +541,9 @@ Resets at the ports
      - unaffected, the frame in progress continues
    * - APB, APB-side registers
      - work normally
-     - reset, ``apb_pready`` is 0 and no access completes
+     - reset. From the first ``pclk`` edge of the reset ``apb_pready`` is 0 and no access completes. A completion sampled at that edge was signalled before the reset.
    * - APB, core registers
-     - accesses complete at once with ``apb_pslverr``, registers return to their reset values
+     - accesses complete with ``apb_pslverr`` after one wait state, registers return to their reset values
      - values kept, accesses in flight are dropped
 
 The core-ready flag falls as soon as either reset reaches the ``pclk`` domain
@@ -510,7 +556,8 @@ releasing a reset, software reads ``STATUS`` until it completes without
 
 In ``test_mode`` the reset pins drive the internal resets directly, without
 their synchronizers and reset pipelines. The tester holds ``rst_n`` and
-``presetn`` inactive (high) while the scan chains shift.
+``presetn`` inactive (high) while the scan chains shift. Apart from the resets
+and the crossing's reset handshake, ``test_mode`` changes no function.
 
 
 Where requests meet
@@ -535,13 +582,13 @@ Where requests meet
    * - ``STATUS`` read as a frame ends
      - returns the state before or after the end (order free), always one consistent word
    * - Core register access during ``rst_n`` low
-     - completes at once with ``apb_pslverr``, no effect
+     - completes with ``apb_pslverr`` after one wait state, no effect
    * - Core register access waiting for its response when ``rst_n`` is asserted
      - completes with ``apb_pslverr``. A write may have been executed before the reset, but all core registers return to their reset values.
    * - Core register access in the first cycle after ``rst_n`` ends
-     - completes at once with ``apb_pslverr``, no effect, because the core-ready flag is still low. This holds for pulses of one ``clk`` cycle and of 3 ns as well.
+     - completes with ``apb_pslverr`` after one wait state, no effect, because the core-ready flag is still low. This holds for pulses of one ``clk`` cycle and of 3 ns as well.
    * - Any access during ``presetn`` low
-     - does not complete (``apb_pready`` is 0)
+     - does not complete after the first ``pclk`` edge of the reset (``apb_pready`` is 0)
    * - Core register access waiting for its response when ``presetn`` is asserted
      - dropped. A write takes effect once or not at all, and never after the reset.
    * - Access in the first cycle after ``presetn`` ends

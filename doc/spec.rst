@@ -178,8 +178,12 @@ Tile requester and header parser
    up to four consecutive headers of one tile row, fewer at the row end or
    where a burst would cross a 4 KB boundary. They go into a 16-entry header
    store, and a header burst is requested only when the store has room for all
-   of it, counting headers in flight. Each tile's payload burst is requested in
-   tile order once its header is stored.
+   of it, counting headers in flight. An entry is freed when the residual
+   unpacker takes its header into its own registers, which hold the headers of
+   the tile in decode and of the next one. Up to 18 headers are therefore read
+   at the AXI port beyond the tiles whose decode has finished, 16 for the store
+   and 2 for the unpacker. Each tile's payload burst is requested in tile order
+   once its header is stored.
 Feed FIFO
    Eight 128-bit halves (four beats). It takes the feed at one half per cycle,
    so return-buffer entries are freed as soon as they are sent. Header beats go
@@ -417,10 +421,14 @@ burst, and its quarter offers 32 x 256 = 8,192 entry-cycles.
      - ``L = 208``
 
 At ``L = 180`` the worst case uses 7,936 of 8,192 entry-cycles, a margin of
-3%. At ``L = 200`` it needs 8,736, which is 7% more than the quarter holds,
+3%. The count takes every line as whole tiles. A crop, or a line that ends
+inside a tile, adds a tile column to every row (1.6% more tiles in a
+1,024-pixel line, 2.2% in a 720-pixel one), which the margin does not count.
+At ``L = 200`` it needs 8,736, which is 7% more than the quarter holds,
 while the better packing still leaves 4%. Full rate with four raw planes is
-therefore specified for read latencies up to 180 cycles, and the workload runs
-at that latency and must report 1,000 pixels per thousand cycles. The 200-cycle
+therefore specified for read latencies up to 180 cycles in the workload's
+frame (1,024-pixel lines, crop 0), and the workload runs at that latency and
+must report 1,000 pixels per thousand cycles. The 200-cycle
 case is measured and reported. In the sign-off run ``plane_decoder_signoff_3``
 the ``workload`` and ``latency200`` bench runs gave 1,000 and 969 pixels per
 thousand cycles. The 36 beats that the quarter and the feed FIFO
@@ -428,20 +436,25 @@ hold ahead at a tile-row change help at both latencies but are not counted
 here. The five cycles of fixed pipeline are an estimate until the RTL is
 measured.
 
+The interface document (section Pixel stream) gives the measured conditions
+for other lines, crops and latencies. Under them a half-frame of 720-pixel
+lines keeps one pixel a cycle at 180 cycles with any crop and takes 2.09 ms.
+
 Header store
 ~~~~~~~~~~~~
 
-A payload burst can be requested only after its header is stored, and a
-tile's header entry is kept until the tile is decoded. With raw planes up to
-seven tiles hold an entry at once: one in decode, four with payload in the
+A payload burst can be requested only after its header is stored. A header's
+entry is freed when the residual unpacker takes the header, so the tile in
+decode and the next one hold no entry. With raw planes up to six tiles whose
+payload is requested hold an entry at once: four with payload in the
 return-buffer quarter and two in the top's request queue. A 16-entry store
-leaves nine entries for headers ahead, so a 4-header burst can always be in
-flight. A burst is requested when four entries free up, and the first header it
-brings is needed by the request queue about six tiles (384 cycles) later,
-which covers read latencies up to about 370 cycles.
+leaves ten entries for headers ahead, so a 4-header burst can always be in
+flight. A burst is requested when four entries free up, and the first header
+it brings is needed by the request queue about seven tiles (448 cycles) later,
+which covers read latencies up to about 430 cycles.
 
-An 8-entry store leaves one entry, fewer than the four a burst needs. The next
-header burst then waits until the tiles in progress drop to four, and the
+An 8-entry store leaves two entries, fewer than the four a burst needs. The
+next header burst then waits until the tiles in progress drop to four, and the
 payload requests stop for a header round trip, which held raw planes to about
 85% of full rate at 180 cycles. The store has 16 entries for this reason.
 
@@ -1321,7 +1334,13 @@ flop counted, so the top and the four partitions leave reset in the same cycle.
 The registers that drive ``m_axi_arvalid``, ``m_axi_rready``, ``pix_valid``,
 ``pix_sof`` and ``pix_eol`` also take the synchronizer's output, so these
 outputs fall at the first ``clk`` edge of a core reset. The APB reset passes
-through its synchronizer and one pipeline stage.
+through its synchronizer and one pipeline stage. The registers that drive
+``apb_pready``, ``apb_pslverr`` and ``apb_irq`` also take the synchronizer's
+output, so these outputs take their reset values at the first ``pclk`` edge of
+an APB reset (``presetn`` low), and no access completes after that edge. A
+completion that the master samples at that first edge was signalled before the
+reset and stands, as a transfer at the first ``clk`` edge of a core reset does
+at the core outputs.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -1330,13 +1349,13 @@ A core reset alone stops the frame, holds ``m_axi_arvalid``, ``m_axi_rready``
 and ``pix_valid`` low, abandons outstanding reads (the interconnect port shares
 ``rst_n``), resets both sides of the crossing and returns every core register
 to its default. The APB-side registers keep working. While the synchronized
-core-ready flag is low, core register accesses complete at once with
-``apb_pslverr`` and no effect.
+core-ready flag is low, core register accesses complete with
+``apb_pslverr`` after one wait state and have no effect.
 
 An APB reset alone resets the APB side and both sides of the crossing, drops
 accesses in flight, and leaves the frame in progress and the core registers
-untouched. ``apb_pready`` is low during the APB reset and until its
-synchronizer releases.
+untouched. ``apb_pready`` is low from the first ``pclk`` edge of the APB
+reset until its pipeline stage releases.
 
 Crossing reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1558,8 +1577,8 @@ view, and flat timing judges the whole path.
 clock, because every chain holds one clock. The following stays untimed:
 
 - In a capture cycle, paths between ``clk`` and ``pclk`` registers through the
-  request FIFO, the response path, the crossing reset handshake, the interrupt
-  toggles and the core reset stage keep only the 909 ps bound and have no hold
+  request FIFO, the response path, the crossing reset handshake and the
+  interrupt toggles keep only the 909 ps bound and have no hold
   check, as in ``func``. Pulse one clock in each capture cycle, or treat the
   values that the crossing's first synchronizer stages and its qualified data
   registers capture as unknown.
