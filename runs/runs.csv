@@ -75,3 +75,6 @@ plane_decoder_hold_setup_margin,2026-12-22,443a9c9,plane_decoder,signoff,49.8,0,
 plane_decoder_release_1_3b,2026-12-22,70a6be1,plane_decoder,signoff,49.8,0,8.7,0,0,4897,clean clone and empty build: SIGNOFF PASS with --release (29 passed); 35.68 mW; idle 1.864 mW; 52.39% utilization
 compositor_release_1_3b,2026-12-22,70a6be1,compositor,signoff,50.4,0,9.3,0,0,4965,clean clone and empty build: base and ECO configurations pass every check but record (wire length 350570 um against the first candidate's 359144); 171.99 mW; idle 2.477 mW over the 2.301 mW bound; 1659 hold buffers; own checks 20 of 21 (one trunk net); handoff exit 0; 18:41 to 19:54 UTC
 compositor_release_1_3c,2026-12-22,8ebe769,compositor,signoff,50.4,0,9.3,0,0,4965,clean clone and empty build with the second candidate's recorded figures: SIGNOFF PASS plane_decoder (29 passed); compositor (30 passed); compositor-eco (31 passed; frozen 17 of 17); layouts equal to release_2; idle 1.864 and 2.477 mW; own checks 20 of 21 (one trunk net); handoff exit 0; 21:16 to 22:37 UTC
+compositor_release_1_4_layout,2026-12-23,f66f4ab,compositor,final,66.4,0,9.7,0,0,4908,first layout of the mended RTL with the C13 fix: 312 clk buffers; strict trunk report 137 of 138 (one 0.18 um M5 jog touching no pin)
+compositor_release_1_4_reroute,2026-12-23,e5d6675,compositor,final,66.4,0,9.7,0,0,4908,routed repair routes the missed trunk net again: 138 of 138 trunk nets on M6-M7; partition DEF unchanged (9cfd8c52)
+compositor_release_1_4_record,2026-12-23,a17a31b,compositor,signoff,74.5,0,9.0,0,0,4908,signoff --record: SIGNOFF PASS (29 passed); 171.60 mW; idle 2.210 mW; 1427 hold buffers; own checks 20 of 20; flat setup 54.9 ps
