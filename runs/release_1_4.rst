@@ -1,5 +1,5 @@
 Release 1.4: four port faults and the C13 fix in the RTL, the top laid out again
-===============================================================================
+================================================================================
 
 Release 1.4 changes the top's RTL, so its top cannot be a metal-only ECO of release 1.3. Five
 changes go into one new layout of the top:
@@ -42,6 +42,26 @@ Runs
 
 ``own``
     ``make own-checks`` on the same working build after the record run: ``20 passed, 0 failed``.
+
+``release``
+    A fresh clone of commit 206f2e9 with ``build/`` linked to a new, empty folder, and ``make
+    signoff SIGNOFF_ARGS="--release -j 8" SIGNOFF_PARTITION_ARGS="--release -j 12" IDLE_CORES=2
+    THREADS=8``, then ``make handoff`` in the same clone, from 07:40 to 08:23 UTC on 2026-12-23:
+    ``SIGNOFF PASS plane_decoder: 29 passed``, ``SIGNOFF PASS compositor: 30 passed`` (the record
+    check included), both idle configurations 5 passed (1.859 and 2.210 mW), own checks 20 passed,
+    0 failed, ``make handoff`` exit 0. The layouts equal the working build's (partition DEF
+    9cfd8c52..., top DEF efa200d5...). Excerpts are in ``runs/release_1.4/``
+    (``signoff_verdicts.txt``, ``own_checks.txt``, ``handoff_MANIFEST.txt``,
+    ``clock_trunks_excerpt.txt``).
+
+``sweep``
+    ``tests/irq_sweep/run.sh`` on the RTL of commit 206f2e9: 8,640 cases of ``rst_n`` and
+    ``presetn`` pulses alone, 0.3 to 12 ns in steps of 0.3 ns and 20, 50, 100 and 1000 ns, at 13
+    or 20 offsets across the ``pclk`` period, in functional and test mode: no false
+    ``IRQ_STATUS`` bit, and the oldest lost event 40.8 ``clk`` cycles before the reset (the
+    interface allows 48). Its negative mode, with the crossing of before f66f4ab, saw 657 false
+    bits in 1,760 cases. The probe does not model a synchronizer that resolves a cycle late, so the
+    crossing's two-cycle tail after its reset is not exercised.
 
 ``ci``
     ``.ci/run`` in a fresh clone of commit a17a31b with an empty ``HOME``, an empty build folder and

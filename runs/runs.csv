@@ -78,3 +78,4 @@ compositor_release_1_3c,2026-12-22,8ebe769,compositor,signoff,50.4,0,9.3,0,0,496
 compositor_release_1_4_layout,2026-12-23,f66f4ab,compositor,final,66.4,0,9.7,0,0,4908,first layout of the mended RTL with the C13 fix: 312 clk buffers; strict trunk report 137 of 138 (one 0.18 um M5 jog touching no pin)
 compositor_release_1_4_reroute,2026-12-23,e5d6675,compositor,final,66.4,0,9.7,0,0,4908,routed repair routes the missed trunk net again: 138 of 138 trunk nets on M6-M7; partition DEF unchanged (9cfd8c52)
 compositor_release_1_4_record,2026-12-23,a17a31b,compositor,signoff,74.5,0,9.0,0,0,4908,signoff --record: SIGNOFF PASS (29 passed); 171.60 mW; idle 2.210 mW; 1427 hold buffers; own checks 20 of 20; flat setup 54.9 ps
+compositor_release_1_4,2026-12-23,206f2e9,compositor,signoff,74.5,0,9.0,0,0,4908,clean clone and empty build: SIGNOFF PASS plane_decoder (29 passed) and compositor (30 passed) with --release; idle 1.859 and 2.210 mW; own checks 20 of 20; handoff exit 0; layouts equal to the working build; 07:40 to 08:23 UTC
