@@ -1305,6 +1305,9 @@ group after the clock tree (section Test). The
 clock trunk report counts a gate as a trunk cell and its output net as a trunk
 net, so every net from the root down to the last cluster buffer below any gate
 is held to the trunk layers, and the layout keeps those nets there net by net.
+The router can still change a trunk's track through a short jog below the
+trunk layers, so the top's routed repair stage runs the trunk report and
+routes again every trunk net that it finds off its layers.
 Skew and insertion across the hierarchy are measured to every register and
 macro clock pin, gated or not, against the same 100 ps and 600 ps.
 
@@ -1316,6 +1319,12 @@ at worst, within the interface's bound of 8, and ``apb_irq`` follows one
 ``pclk`` cycle later. The ``registers`` and ``errors`` bench runs time
 ``apb_irq`` over 48 event phases each against nine ``pclk`` edges, and the
 latest rise came at the seventh. A 64-cycle timer reached 8.7 ``pclk`` cycles.
+The toggles, the collected events and the timer take the crossing's own
+core-side reset, and the ``pclk`` side ignores the toggles while the crossing
+is in reset and for two cycles after it. The handshake holds the ``pclk`` side
+in reset until it has seen the core side there, so the toggles' fall at a
+reset of any width reaches it inside that window, and the two cycles cover a
+synchronizer that resolves a cycle late.
 
 
 Resets
