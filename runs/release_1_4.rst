@@ -65,7 +65,9 @@ Runs
 
 ``ci``
     ``.ci/run`` in a fresh clone of commit a17a31b with an empty ``HOME``, an empty build folder and
-    ``CI_CORES=8`` beside a sign-off run: ``21 passed, 0 failed`` in 937 s.
+    ``CI_CORES=8`` beside a sign-off run: ``21 passed, 0 failed`` in 937 s. Again in a fresh clone of
+    commit 4ab481f with the default thread counts and nothing else running: ``21 passed, 0
+    failed`` in 439 s.
 
 Clock trunks
 ------------
