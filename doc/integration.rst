@@ -204,12 +204,12 @@ Bursts are 1 to 8 beats long and never cross a 4 KB boundary. ``RREADY`` is 1
 whenever the core is out of reset, so the block never stalls the R channel.
 
 With four raw planes the block reads 0.5625 beats a cycle, which is about
-19.8 GB/s at 1.1 GHz while a half-frame is composited. Whether the output
-keeps one pixel a cycle depends on the read latency from the AR handshake to
-the first beat, up to 180 ``clk`` cycles (164 ns), and on the line length, the
-crop and the content, as the interface document gives under Pixel stream. At
-longer latencies the output rate may drop below one pixel a cycle for raw
-content.
+19.8 GB/s at 1.1 GHz while a half-frame is composited. The output rate
+depends on the read latency from the AR handshake to the first beat, the line
+length and the content, as the interface document gives under Pixel stream.
+Raw lines of 329 pixels or more keep one pixel a cycle up to 160 ``clk``
+cycles (145 ns), and 720-pixel lines keep at least 985 pixels per thousand
+cycles up to 180 ``clk`` cycles (164 ns).
 
 An error response on a beat is stored as zeros, reported in ``IRQ_STATUS``
 and does not stop the frame.
@@ -221,9 +221,8 @@ Pixel stream
 ``pix_valid``, ``pix_ready``, ``pix_data[23:0]``, ``pix_sof`` and ``pix_eol``
 follow the AXI-stream rules. ``pix_sof`` marks the first pixel of a frame and
 ``pix_eol`` the last of each line. The block accepts ``pix_ready`` low for any
-length of time without losing pixels. With ``pix_ready`` high it sends one
-pixel a cycle within a frame under the conditions that the interface document
-gives under Pixel stream.
+length of time without losing pixels. With ``pix_ready`` high it sends pixels
+at the rates that the interface document gives under Pixel stream.
 
 
 APB and interrupt

@@ -265,30 +265,49 @@ cycle with ``pix_valid`` and ``pix_ready`` both 1. While ``pix_valid`` is 1 and
 ``pix_ready`` is 0, ``pix_data``, ``pix_sof`` and ``pix_eol`` hold. Between
 frames ``pix_valid`` is 0.
 
-With ``pix_ready`` held at 1 the stream carries one pixel a cycle within a
-frame, once the first pixel has appeared, under the conditions below, with any
-crop. The read latency counts from the AR handshake to the first beat. Raw
-tiles (every width 8) need the most beats of any content. Outside these
-conditions the stream can have cycles without a pixel.
+With ``pix_ready`` held at 1 the stream carries at least the rates below
+within a frame, counted from its first pixel to its last, with any crop and
+base addresses on each plane. The read latency counts from the AR handshake to
+the first beat. Raw tiles (every width 8) need the most beats of any content.
+The rates were measured with each plane's crop and base addresses drawn at
+random, and a rate below 1,000 lies under the lowest rate seen (run record
+Port bounds). Outside these conditions the rate can be lower.
 
-.. list-table:: Conditions for one pixel a cycle (run record Full-rate conditions)
+.. list-table:: Pixel rates with four planes over the whole frame
    :header-rows: 1
 
    * - Tiles
      - Line length ``W``
      - Read latency
+     - Pixels per thousand cycles
    * - raw
-     - 133 to 1,024 pixels
-     - up to 140 ``clk`` cycles (127 ns)
+     - 97 to 1,024 pixels
+     - up to 130 ``clk`` cycles (118 ns)
+     - 1,000 (one pixel a cycle)
+   * - raw
+     - 200 to 1,024 pixels
+     - up to 150 ``clk`` cycles (136 ns)
+     - 1,000
+   * - raw
+     - 329 to 1,024 pixels
+     - up to 160 ``clk`` cycles (145 ns)
+     - 1,000
    * - raw
      - 329 to 1,024 pixels
      - up to 170 ``clk`` cycles (155 ns)
+     - at least 990
    * - raw
-     - 720 pixels, and 902 to 1,024 pixels
+     - 720 to 1,024 pixels
      - up to 180 ``clk`` cycles (164 ns)
+     - at least 985
+   * - raw
+     - 902 to 1,024 pixels
+     - up to 180 ``clk`` cycles (164 ns)
+     - at least 995
    * - flat (every width 0)
      - 12 to 1,024 pixels
      - up to 250 ``clk`` cycles (227 ns)
+     - 1,000
 
 
 APB slave
@@ -507,7 +526,8 @@ The bits are sticky and are cleared by writing 1 to them. If a clear and a new
 event meet in one ``pclk`` cycle, the bit stays set. Events are detected in the
 ``clk`` domain at the points in the table, collected for up to 32 ``clk``
 cycles and sent as one toggle per source through a synchronizer. They reach
-``IRQ_STATUS`` within eight ``pclk`` cycles of their detection. Several events
+``IRQ_STATUS`` within eight ``pclk`` cycles of their detection in functional
+mode, and within 37 in test mode, where ``clk`` runs at 100 MHz. Several events
 of one source within that time may set the bit only once. Apart from the cases
 around a reset below, an event is never lost while its bit is clear.
 ``apb_irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered in ``pclk``,
@@ -515,9 +535,10 @@ so it follows a change of either register by one ``pclk`` cycle.
 
 The interrupt crossing is cleared by the crossing's reset handshake, which
 either reset pin starts. Events from the start of a core or APB reset until
-the handshake ends, one to two ``pclk`` cycles after the crossing's APB side
-leaves reset, are not recorded, and an event in the last 48 ``clk`` cycles
-before a reset may be lost. A reset itself sets no ``IRQ_STATUS`` bit.
+the handshake ends are not recorded, and an event in the last 48 ``clk``
+cycles before a reset may be lost. The handshake ends within six ``pclk``
+cycles after ``presetn`` rises in functional mode, and within 14 in test
+mode. A reset itself sets no ``IRQ_STATUS`` bit.
 
 After a feed length error, the pixels of that plane are not specified until the
 next core reset, and the frame may not end. A core reset recovers the block.

@@ -436,9 +436,10 @@ hold ahead at a tile-row change help at both latencies but are not counted
 here. The five cycles of fixed pipeline are an estimate until the RTL is
 measured.
 
-The interface document (section Pixel stream) gives the measured conditions
-for other lines, crops and latencies. Under them a half-frame of 720-pixel
-lines keeps one pixel a cycle at 180 cycles with any crop and takes 2.09 ms.
+The interface document (section Pixel stream) gives the measured rates for
+other lines, crops and latencies. A half-frame of 720-pixel lines with any
+crops takes 2.09 ms at read latencies up to 160 cycles, and at most 2.13 ms
+at 180 cycles.
 
 Header store
 ~~~~~~~~~~~~
