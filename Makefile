@@ -331,6 +331,35 @@ include tools/checks.mk
 include tools/own_checks.mk
 include tests/mutants/proofs.mk
 
+# Metal gaps over each whole layout
+# Sign-off's DRC reads a sample of windows on a large die, and its deck's spacing rules on M1 to M3
+# drop every marker that touches an edge of 36 nm or less. This check measures every gap below each
+# metal layer's smallest spacing over the whole streamed layout of each level.
+FINAL_GDS_plane_decoder ?= $(BUILD)/plane_decoder/final.gds
+FINAL_GDS_compositor ?= $(BUILD)/$(RELEASED_TOP)/final.gds
+GAP_LAYERS_plane_decoder := M1 M2 M3 M4 M5 M6
+GAP_LAYERS_compositor := M1 M2 M3 M4 M5 M6 M7 M8 M9
+metal_gaps = $(PYTHON) -B scripts/metal_gaps.py --gds $(2) --layers $(GAP_LAYERS_$(1)) --label $(1) --threads $(OWN_THREADS)
+
+define metal_gap_rules
+metal-gaps-$(1):
+	$$(call metal_gaps,$(1),$$(FINAL_GDS_$(1)))
+
+.PHONY: metal-gaps-$(1)
+endef
+$(foreach block,$(OWN_BLOCKS),$(eval $(call metal_gap_rules,$(block))))
+OWN_CHECKS += $(addprefix metal-gaps-,$(OWN_BLOCKS))
+
+# Draw the M3 line end of release 1.4's top 14 nm north of a supply via pad on the partition's north edge
+PARTITION_NORTH_PAD_UM := 203.057
+negative-metal-gaps:
+	mkdir -p $(NEGATIVE)/metal_gaps
+	$(PYTHON) -B tests/cases/plant_metal_gap.py --gds $(FINAL_GDS_plane_decoder) --edge-um $(PARTITION_NORTH_PAD_UM) \
+	  --out $(NEGATIVE)/metal_gaps/plane_decoder.gds
+	$(call expect_failure,$(call metal_gaps,plane_decoder,$(NEGATIVE)/metal_gaps/plane_decoder.gds),$(NEGATIVE)/metal_gaps/run.log,'M3 gap of 14.0 nm at')
+OWN_NEGATIVES += metal-gaps
+.PHONY: negative-metal-gaps
+
 # Continuous integration
 ci:
 	bash scripts/ci.sh
