@@ -350,7 +350,7 @@ endef
 $(foreach block,$(OWN_BLOCKS),$(eval $(call metal_gap_rules,$(block))))
 OWN_CHECKS += $(addprefix metal-gaps-,$(OWN_BLOCKS))
 
-# Draw the M3 line end of release 1.4's top 14 nm north of a supply via pad on the partition's north edge
+# Draw the M3 line end of design review row T13 14 nm north of a supply via pad on the partition's north edge
 PARTITION_NORTH_PAD_UM := 203.057
 negative-metal-gaps:
 	mkdir -p $(NEGATIVE)/metal_gaps

@@ -6,8 +6,9 @@ concrete cases through it and recomputing its budgets. Rows R1 to R12 are the
 findings of that review. Rows S1 to S4 are the findings of the second review,
 made after the architecture changed. Rows T1 to T7 are design faults that the
 project's own tests found later, row T8 one that sign-off found in a
-record run of release 1.2, and rows T9 to T12 faults found at the top's ports
-after release 1.3. Rows C1 to C14 are the weaknesses taken up
+record run of release 1.2, rows T9 to T12 faults found at the top's ports
+after release 1.3, and row T13 a layout fault found in release 1.4's top after
+its release. Rows C1 to C14 are the weaknesses taken up
 for closure and hand-off, with what was found and the check that now covers
 each. Rows G1 to G5 come from the review of the release 1.1 targets, and rows
 D1 to D11 from the review of the clock gating plan, which two reviewers who
@@ -177,6 +178,11 @@ and the sign-off run.
      - Medium, a port accepts a transfer in reset
      - ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` take the synchronizer's output, as the core's port registers do.
      - ``test=apb_reset`` (an ``ID`` read, an ``IRQ_ENABLE`` write and a ``STATUS`` read held into ``presetn``), and the bench's check of the three outputs from the second ``pclk`` edge of every APB reset
+   * - T13
+     - The partition's abstract had its obstructions clipped to the outline on every layer, to keep the north pins open on M5, but the grid's via stacks on the rails at the north and south edges stand up to 23 nm beyond the outline. In release 1.4's top an M3 line end of a signal via stood 14 nm north of the M3 pad of such a stack in ``u_plane2``, at (329.481, 203.064) um, below the kit's 18 nm. Sign-off's deck drops M1 to M3 spacing markers that touch an edge of 36 nm or less, so its DRC passed, and on a large die it reads only sampled windows.
+     - High, a spacing fault in the handed-off GDS
+     - The view script adds each supply shape beyond the outline from V2 up to the abstract as an obstruction of its own; M1, V1 and M2 there are the row rails that the top's first row draws over them. The top was laid out again on the new abstract.
+     - Own checks ``metal-gaps-plane_decoder`` and ``metal-gaps-compositor``: every gap below each metal layer's smallest spacing, over the whole layout of each level. They find the 14 nm gap in release 1.4's top and none in the new one, and the negative run with that line end drawn into the partition fails. The sign-off item stays open in ``signoff/pending`` with a reason that starts with 'tool:'.
    * - C1
      - Top mutant 17 (``pop`` stuck at 1 in the feed router's ``header_high``) writes a header beat's upper half before it arrives. It shows only if the two halves of a beat reach a partition on separate cycles, which the feed distributor never does, so the mutant survives the bench.
      - Low, rests on the feed interface's rule that the halves come on consecutive cycles

@@ -442,6 +442,13 @@ reach no port. The section Timing views compares every arc with the routed
 layouts. The line banks and the return-buffer macros have no layout in the
 kit, so they are empty cells in the GDS, with the pins of their LEF.
 
+The supply via stacks on the rails at a level's edges stand up to 23 nm
+beyond its outline (M3 17 nm, M4 12 nm, M5 23 nm). The partition's abstract
+gives each such shape from V2 up as an obstruction of its own, beside the
+obstructions over the outline, so that the top's router keeps its spacing from
+them; its M1 and M2 rails beyond the outline are the rails that the top's first
+row draws over them on the same net (design review, row T13).
+
 Two reports come with the views, written by the project's own checks from
 each level's routed DEF, and the reserved-band report also reads the top's
 abstract.
@@ -473,8 +480,11 @@ What rests on estimates
   the activity of one plane, taken for all four.
 * The kit has no antenna rules, so antennas were not checked.
 * Sign-off runs the kit's DRC deck on sampled windows of the top, not on the
-  whole layout. LVS compares the pins and ports of the extracted layout with
-  the database.
+  whole layout, and the deck drops every M1 to M3 spacing marker that touches
+  an edge of 36 nm or less. The own metal gap check measures every gap below
+  each metal layer's smallest spacing over the whole layout of both levels;
+  the deck's other rules are read in the sampled windows only. LVS compares
+  the pins and ports of the extracted layout with the database.
 * The top's Liberty views leave out exceptions given with ``-to``.
 
 
@@ -700,7 +710,7 @@ are the kit's, and you take them from the kit.
      - all corners and modes
      - the line banks, which are empty cells with the pins of their LEF
    * - ``plane_decoder/plane_decoder.lef``
-     - abstract: outline, pins on M5 and M6, and obstructions
+     - abstract: outline, pins on M5 and M6, and obstructions, among them each supply shape from V2 up that stands beyond the outline
      - all corners and modes
      - the inside wiring, given as obstructions
    * - ``plane_decoder/plane_decoder_ss.lib``

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-# Plant the M3 gap of release 1.4's top into a copy of a layout
+# Plant the M3 gap of design review row T13 into a copy of a layout
 #
-# Release 1.4's top held an M3 line end, 18 nm wide, 14 nm north of the M3 pad of a partition's
-# supply via stack at the partition's north edge. This copies a layout and draws such a line end,
-# 18 x 28 nm, 14 nm north of the first M3 shape whose top edge lies on the given height, so that
-# the gap faces a short edge as it did there. Run with the Python that has the klayout module.
+# Copies a layout and draws an M3 line end, 18 x 28 nm, 14 nm north of the first M3 pad of 80 nm or
+# more whose top edge lies on the given height, such as the pad of a supply via stack on the
+# partition's north edge, so that the gap faces a short edge. Run with the Python that has the
+# klayout module.
 
 import argparse
 import sys
