@@ -6,19 +6,19 @@ compositor,bench_pixels_per_kcycle_200_end_ns,17315
 compositor,bench_pixels_per_kcycle_200_start_ns,5828
 compositor,bench_pixels_per_kcycle_end_ns,20368
 compositor,bench_pixels_per_kcycle_start_ns,5474
-compositor,cell_area_um2,4908.39
+compositor,cell_area_um2,4896.34
 compositor,core_area_um2,38769.9
 compositor,die_area_um2,170099
 compositor,excepted_endpoints,15162
 compositor,exceptions,16
-compositor,hold_slack_ns,0.009041
+compositor,hold_slack_ns,0.008841
 compositor,max_delays_ns,0.909
 compositor,period_ns,0.909
-compositor,power_mw,171.598
-compositor,setup_slack_ns,0.074539
+compositor,power_mw,171.463
+compositor,setup_slack_ns,0.083718
 compositor,synth_cells,24402
 compositor,timed_endpoints,38913
-compositor,wire_length_um,350008
+compositor,wire_length_um,349615
 compositor-eco,bench_cycles,23122
 compositor-eco,bench_pixels_per_kcycle,1000
 compositor-eco,bench_pixels_per_kcycle_200,969
