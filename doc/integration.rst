@@ -447,7 +447,11 @@ beyond its outline (M3 17 nm, M4 12 nm, M5 23 nm). The partition's abstract
 gives each such shape from V2 up as an obstruction of its own, beside the
 obstructions over the outline, so that the top's router keeps its spacing from
 them; its M1 and M2 rails beyond the outline are the rails that the top's first
-row draws over them on the same net (design review, row T13).
+row draws over them on the same net. The top's abstract gives every shape that
+stands beyond its outline, on every layer, as an obstruction of its own: its
+own via stacks at the north edge and the partitions' at the south edge, up to
+23 nm out, so that your router keeps its spacing from them (design review, row
+T13).
 
 Two reports come with the views, written by the project's own checks from
 each level's routed DEF, and the reserved-band report also reads the top's
@@ -776,7 +780,7 @@ are the kit's, and you take them from the kit.
      - all corners and modes
      - the line banks and return-buffer macros, which are empty cells with the pins of their LEF
    * - ``compositor/compositor.lef``
-     - abstract: outline, pins on M4, M5 and M9, and obstructions
+     - abstract: outline, pins on M4, M5 and M9, and obstructions, among them each shape that stands beyond the outline
      - all corners and modes
      - the shapes under its obstructions, which cover each used layer whole and M7 apart from the reserved bands
    * - ``compositor/compositor_ss.lib``
