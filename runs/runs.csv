@@ -79,3 +79,8 @@ compositor_release_1_4_layout,2026-12-23,f66f4ab,compositor,final,66.4,0,9.7,0,0
 compositor_release_1_4_reroute,2026-12-23,e5d6675,compositor,final,66.4,0,9.7,0,0,4908,routed repair routes the missed trunk net again: 138 of 138 trunk nets on M6-M7; partition DEF unchanged (9cfd8c52)
 compositor_release_1_4_record,2026-12-23,a17a31b,compositor,signoff,74.5,0,9.0,0,0,4908,signoff --record: SIGNOFF PASS (29 passed); 171.60 mW; idle 2.210 mW; 1427 hold buffers; own checks 20 of 20; flat setup 54.9 ps
 compositor_release_1_4,2026-12-23,206f2e9,compositor,signoff,74.5,0,9.0,0,0,4908,clean clone and empty build: SIGNOFF PASS plane_decoder (29 passed) and compositor (30 passed) with --release; idle 1.859 and 2.210 mW; own checks 20 of 20; handoff exit 0; layouts equal to the working build; 07:40 to 08:23 UTC
+compositor_release_1_4_metal_gaps,2026-12-24,c253a64,compositor,final,,,,,1,4908,own metal gap check on release 1.4's top (DEF efa200d5): one M3 gap of 14.0 nm at (329.481 203.064) um; partition none
+compositor_release_1_4_drc_seed2,2026-12-24,a3f0369,compositor,signoff,,,,,0,4908,signoff --only drc --seed 2 on release 1.4's top: PASS; deck on 351 of 1755 windows; no M3 marker at the gap
+compositor_release_1_5_layout,2026-12-24,2eab1e4,compositor,final,75.5,0,9.2,0,0,4896,partition abstract with 572 supply shapes beyond the outline; top laid out again (DEF db77d6da); metal gaps 0 on M1 to M9
+compositor_release_1_5_record,2026-12-24,7895763,compositor,signoff,83.7,0,8.8,0,0,4896,signoff --record: SIGNOFF PASS (29 passed); 171.46 mW; idle 2.113 mW; own checks 22 of 22; flat setup 54.9 ps
+compositor_release_1_5,2026-12-24,298053f,compositor,signoff,83.7,0,8.8,0,0,4896,clean clone and empty build: SIGNOFF PASS plane_decoder (29 passed) and compositor (30 passed) with --release; idle 1.859 and 2.113 mW; own checks 22 of 22 (metal gaps 0 and 0); handoff exit 0; layouts equal to the working build; 03:43 to 04:42 UTC
