@@ -181,7 +181,7 @@ and the sign-off run.
    * - T13
      - The partition's abstract had its obstructions clipped to the outline on every layer, to keep the north pins open on M5, but the grid's via stacks on the rails at the north and south edges stand up to 23 nm beyond the outline. In release 1.4's top an M3 line end of a signal via stood 14 nm north of the M3 pad of such a stack in ``u_plane2``, at (329.481, 203.064) um, below the kit's 18 nm. Sign-off's deck drops M1 to M3 spacing markers that touch an edge of 36 nm or less, so its DRC passed, and on a large die it reads only sampled windows.
      - High, a spacing fault in the handed-off GDS
-     - The partition's view script adds each supply shape beyond the outline from V2 up to the abstract as an obstruction of its own; M1, V1 and M2 there are the row rails that the top's first row draws over them. The top was laid out again on the new abstract. The top's own abstract, which the writer covered only to its own shapes, now gives every shape beyond its outline, the partitions' stacks at the south edge among them, as obstructions for the chip's router.
+     - The partition's view script adds each supply shape beyond the outline from V2 up to the abstract as an obstruction of its own; M1, V1 and M2 there are the row rails that the top's first row draws over them. The top was laid out again on the new abstract. The top's own abstract, which the writer covered only to its own shapes, now gives every shape beyond its outline, the partitions' stacks at the south edge among them, as obstructions for the chip's router, apart from the partitions' V1 rail cuts at the south edge, which stand 9 nm out under its M1 and M2 obstructions.
      - Own checks ``metal-gaps-plane_decoder`` and ``metal-gaps-compositor``: every gap below each metal layer's smallest spacing, over the whole layout of each level. They find the 14 nm gap in release 1.4's top and none in the new one, and the negative run with that line end drawn into the partition fails. The sign-off item stays open in ``signoff/pending`` with a reason that starts with 'tool:'.
    * - C1
      - Top mutant 17 (``pop`` stuck at 1 in the feed router's ``header_high``) writes a header beat's upper half before it arrives. It shows only if the two halves of a beat reach a partition on separate cycles, which the feed distributor never does, so the mutant survives the bench.

@@ -448,10 +448,11 @@ gives each such shape from V2 up as an obstruction of its own, beside the
 obstructions over the outline, so that the top's router keeps its spacing from
 them; its M1 and M2 rails beyond the outline are the rails that the top's first
 row draws over them on the same net. The top's abstract gives every shape that
-stands beyond its outline, on every layer, as an obstruction of its own: its
-own via stacks at the north edge and the partitions' at the south edge, up to
-23 nm out, so that your router keeps its spacing from them (design review, row
-T13).
+stands beyond its outline, on every layer, as an obstruction of its own, apart
+from the partitions' V1 rail cuts at the south edge, which stand 9 nm out under
+its M1 and M2 obstructions: its own via stacks at the north edge and the
+partitions' at the south edge, up to 23 nm out, so that your router keeps its
+spacing from them (design review, row T13).
 
 Two reports come with the views, written by the project's own checks from
 each level's routed DEF, and the reserved-band report also reads the top's
@@ -780,7 +781,7 @@ are the kit's, and you take them from the kit.
      - all corners and modes
      - the line banks and return-buffer macros, which are empty cells with the pins of their LEF
    * - ``compositor/compositor.lef``
-     - abstract: outline, pins on M4, M5 and M9, and obstructions, among them each shape that stands beyond the outline
+     - abstract: outline, pins on M4, M5 and M9, and obstructions, among them each shape that stands beyond the outline, apart from the partitions' V1 rail cuts at the south edge, which lie under its M1 and M2 obstructions
      - all corners and modes
      - the shapes under its obstructions, which cover each used layer whole and M7 apart from the reserved bands
    * - ``compositor/compositor_ss.lib``
