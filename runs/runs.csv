@@ -84,3 +84,6 @@ compositor_release_1_4_drc_seed2,2026-12-24,a3f0369,compositor,signoff,,,,,0,490
 compositor_release_1_5_layout,2026-12-24,2eab1e4,compositor,final,75.5,0,9.2,0,0,4896,partition abstract with 572 supply shapes beyond the outline; top laid out again (DEF db77d6da); metal gaps 0 on M1 to M9
 compositor_release_1_5_record,2026-12-24,7895763,compositor,signoff,83.7,0,8.8,0,0,4896,signoff --record: SIGNOFF PASS (29 passed); 171.46 mW; idle 2.113 mW; own checks 22 of 22; flat setup 54.9 ps
 compositor_release_1_5,2026-12-24,298053f,compositor,signoff,83.7,0,8.8,0,0,4896,clean clone and empty build: SIGNOFF PASS plane_decoder (29 passed) and compositor (30 passed) with --release; idle 1.859 and 2.113 mW; own checks 22 of 22 (metal gaps 0 and 0); handoff exit 0; layouts equal to the working build; 03:43 to 04:42 UTC
+compositor_tool_row_retry14,2026-12-24,a3f0369,compositor,signoff,,,,,0,4908,signoff 1.6d --only drc --seed 2 on release 1.4's top again: PASS; 351 of 1755 windows; no M3 marker at the 14 nm gap; violations equal to release_1_5 run seed2
+compositor_tool_row_top_seeds,2026-12-24,9649e2a,compositor,signoff,,,,,0,4896,signoff 1.6d --only drc --seed 3 and --seed 4 on release 1.5's top: both PASS on 351 of 1755 windows
+plane_decoder_tool_row_seed3,2026-12-24,9649e2a,plane_decoder,signoff,,,,,0,4897,signoff 1.6d --only drc --seed 3 on release 1.5's partition: PASS on 68 of 336 windows
